@@ -1562,6 +1562,139 @@ module nobeoka_eq_tb;
     status_expect(S_TRIGGER_IGNORED, S_STICKY | S_CAPTURE, "after a trigger following ARM and ABORT together");
   endtask
 
+  // RUN: CAPTURE_ABORT
+  localparam int HALF_NEW    = 1;    // the aborted capture's word of the entry
+  localparam int HALF_PRIOR  = 2;    // the full capture before it
+  localparam int HALF_EITHER = 3;
+
+  logic [47:0] prior_sample [512];
+  logic [63:0] prior_soft [512];
+
+  function automatic logic [31:0] prior_field(int entry, int field);
+    case (field)
+      0:       return prior_sample[entry][31:0];
+      1:       return {16'h0, prior_sample[entry][47:32]};
+      2:       return prior_soft[entry][31:0];
+      default: return prior_soft[entry][63:32];
+    endcase
+  endfunction
+
+  // Reads the four fields of an entry and returns how many of its two symbol fields hold the aborted capture's word.
+  task automatic abort_entry_expect(int entry, int symbol_source, int soft_source, string what, output int symbols_new);
+    logic [31:0] data;
+    int allowed;
+    bit is_new;
+    bit is_prior;
+    symbols_new = 0;
+    for (int f = 0; f < 4; f++) begin
+      allowed = (f < 2) ? symbol_source : soft_source;
+      cfg_read_word(ADDR_CAPMEM | 12'(4 * entry + f), data);
+      is_new = (data === cap_field(entry, f));
+      is_prior = (data === prior_field(entry, f));
+      if (f < 2 && is_new && !is_prior) symbols_new++;
+      if (!((allowed & HALF_NEW) != 0 && is_new) && !((allowed & HALF_PRIOR) != 0 && is_prior)) begin
+        fail($sformatf("%s: entry %0d field %0d reads %h, aborted capture %h, capture before it %h",
+                       what, entry, f, data, cap_field(entry, f), prior_field(entry, f)));
+      end
+    end
+  endtask
+
+  task automatic run_capture_abort();
+    int id;
+    int edge_number;
+    int target;
+    int ignored;
+    int request_edge;
+    int ack_edge;
+    int entries_seen;
+    int low;
+    int high;
+    int written;
+    int symbols_new;
+    int in_flight_new;
+    logic [31:0] count;
+
+    id = add_set(random_set());
+    use_set(6, id);
+    fill_mode = FILL_STREAM;
+    clear_flags();
+
+    for (int trial = 0; trial < 3; trial++) begin
+      // full capture, so that every entry holds a known word
+      arm_capture();
+      trigger_now(edge_number);
+      while (cap_entries < 512) @(negedge clk);
+      wait_cycles(LATENCY + 12);
+      status_expect(S_CAPTURE_DONE, S_CAPTURE, $sformatf("after the full capture of trial %0d", trial));
+      cfg_expect(ADDR_COUNT, 32'd512, '1, $sformatf("CAPTURE_COUNT after the full capture of trial %0d", trial));
+      for (int e = 0; e < 512; e++) begin
+        prior_sample[e] = cap_sample[e];
+        prior_soft[e] = cap_soft[e];
+      end
+
+      // ABORT with a valid word in every pipeline stage, at whichever edge the core makes it
+      arm_capture();
+      trigger_now(edge_number);
+      target = 20 + 60 * trial + $urandom_range(0, 7);
+      while (cap_entries < target) @(negedge clk);
+      abort_capture();
+      request_edge = host_req_cyc;
+      ack_edge = host_ack_cyc;
+      entries_seen = cap_entries;
+
+      // The count may take any value that the abort edge allows, from the soft writes certainly done
+      // before the request to the words sampled before the acknowledge.
+      cfg_read_word(ADDR_COUNT, count);
+      written = int'(count);
+      low = 0;
+      high = 0;
+      for (int e = 0; e < entries_seen; e++) begin
+        if (cap_entry_edge[e] + 9 <= request_edge) low++;
+        if (cap_entry_edge[e] < ack_edge) high++;
+      end
+      if (count[31:10] != 0 || written < low || written > high) begin
+        fail($sformatf("trial %0d: CAPTURE_COUNT after ABORT reads %0d, expected %0d to %0d", trial, count, low, high));
+        continue;
+      end
+      status_expect(32'h0, S_CAPTURE, $sformatf("after ABORT in trial %0d", trial));
+      cfg_expect(ADDR_CAPTURE, 32'h0, '1, $sformatf("CAPTURE after ABORT in trial %0d", trial));
+
+      // entries counted are whole, each with the symbols and soft values of one word
+      abort_entry_expect(0, HALF_NEW, HALF_NEW, "first entry of the aborted capture", symbols_new);
+      for (int e = (written > 12 ? written - 12 : 1); e < written; e++) begin
+        abort_entry_expect(e, HALF_NEW, HALF_NEW, "entry counted before ABORT", symbols_new);
+      end
+
+      // Entries past the count keep their soft values. Whether the symbols of words in flight at the
+      // abort are written is not specified, so either word is accepted there and the outcome is reported.
+      in_flight_new = 0;
+      for (int e = written; e < written + 10; e++) begin
+        abort_entry_expect(e, HALF_EITHER, HALF_PRIOR, "entry in flight at ABORT", symbols_new);
+        if (symbols_new == 2) in_flight_new++;
+      end
+
+      // The first entry not counted would have had its soft values written 8 or 9 cycles after its word,
+      // so words 10 or more behind it were sampled after the abort was made and are never captured.
+      for (int e = written + 10; e < written + 24; e++) begin
+        abort_entry_expect(e, HALF_PRIOR, HALF_PRIOR, "entry after ABORT", symbols_new);
+      end
+      abort_entry_expect(511, HALF_PRIOR, HALF_PRIOR, "last entry after ABORT", symbols_new);
+      note($sformatf("trial %0d: ABORT raised at edge %0d and acknowledged at %0d with %0d words sampled, CAPTURE_COUNT %0d, symbols of %0d in-flight words written",
+                     trial, request_edge, ack_edge, entries_seen, written, in_flight_new));
+
+      // nothing lands later, and a trigger while disarmed changes nothing
+      ignored = triggers_ignored;
+      trigger_now(edge_number);
+      if (triggers_ignored != ignored + 1) fatal("bench: trigger after ABORT not predicted as ignored");
+      wait_cycles(LATENCY + 4);
+      status_expect(S_TRIGGER_IGNORED, S_STICKY | S_CAPTURE, $sformatf("after a trigger following ABORT in trial %0d", trial));
+      cfg_expect(ADDR_COUNT, count, '1, $sformatf("CAPTURE_COUNT long after ABORT in trial %0d", trial));
+      abort_entry_expect(written - 1, HALF_NEW, HALF_NEW, "last entry counted, read again", symbols_new);
+      abort_entry_expect(written, HALF_EITHER, HALF_PRIOR, "first entry not counted, read again", symbols_new);
+      clear_flags();
+    end
+  endtask
+
   // RUN: CFG_RESET
   task automatic run_cfg_reset();
     int id;
@@ -1740,6 +1873,7 @@ module nobeoka_eq_tb;
       "core_reset_handshake": run_core_reset_handshake();
       "load_reset":           run_load_reset();
       "capture_read":         run_capture_read();
+      "capture_abort":        run_capture_abort();
       "cfg_reset":            run_cfg_reset();
       "registers":            run_registers();
       default:                fatal($sformatf("unknown test %s", test_name));
