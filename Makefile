@@ -27,8 +27,8 @@ settings = "$$(awk '/^\# [A-Z ]+$$/ {keep = index(" $(1) ", " " substr($$0, 3) "
 STAMP = $(FLOW)/stamp.sh $@
 STAMPS := $(BUILD)/stamps
 
-.PHONY: all synth floorplan scan_swap slice_place gpl scan_stitch place power_sources image clean FORCE
-all: place
+.PHONY: all synth floorplan scan_swap slice_place gpl scan_stitch place cts route final power_sources image clean FORCE
+all: final
 synth: $(BUILD)/synth/$(TOP).v
 floorplan: $(BUILD)/floorplan.odb
 scan_swap: $(BUILD)/scan_swap.odb
@@ -36,6 +36,8 @@ slice_place: $(BUILD)/slice_place.odb
 gpl: $(BUILD)/global_place.odb
 scan_stitch: $(BUILD)/scan_stitch.odb
 place: $(BUILD)/placed.odb
+cts: $(BUILD)/cts.odb
+route: $(BUILD)/routed.odb
 
 # SYNTHESIS
 $(STAMPS)/synth.sha: FORCE
@@ -60,7 +62,7 @@ $(BUILD)/$(2).odb: $(STAMPS)/$(2).sha $(4)
 	@mkdir -p $(BUILD)/logs
 	$$(OPENROAD) $(FLOW)/$(1).tcl > $(BUILD)/logs/$(2).log 2>&1 \
 	  || { grep -E 'FLOW ERROR|Error|ERROR' $(BUILD)/logs/$(2).log | tail -20; exit 1; }
-	@grep -E '^(outline|check_|scan|slice|timing|placement|cells|congestion)' $(BUILD)/logs/$(2).log || true
+	@grep -E '^(outline|check_|scan|slice|timing|placement|cells|congestion|clock|routing|antenna|drc)' $(BUILD)/logs/$(2).log || true
 endef
 
 $(eval $(call stage,floorplan,floorplan,$(FLOW)/pins.tcl $(FLOW)/pdn.tcl $(SDC_FILES),$(BUILD)/synth/$(TOP).v,FLOORPLAN PINS POWER GRID))
@@ -69,6 +71,42 @@ $(eval $(call stage,slice_place,slice_place,$(SDC_FILES),$(BUILD)/scan_swap.odb,
 $(eval $(call stage,global_place,global_place,$(SDC_FILES),$(BUILD)/slice_place.odb,ROUTING PLACEMENT))
 $(eval $(call stage,scan_stitch,scan_stitch,$(SDC_FILES),$(BUILD)/global_place.odb,))
 $(eval $(call stage,place,placed,$(SDC_FILES),$(BUILD)/scan_stitch.odb,ROUTING PLACEMENT REPAIR))
+$(eval $(call stage,cts,cts,$(SDC_FILES),$(BUILD)/placed.odb,ROUTING PLACEMENT CLOCK TREE REPAIR))
+$(eval $(call stage,route,routed,$(SDC_FILES),$(BUILD)/cts.odb,ROUTING PLACEMENT CLOCK TREE REPAIR DETAILED ROUTING))
+
+# FINAL DATABASE AND VIEWS
+# FINAL_SOURCE names the stage whose database becomes the final one, so that
+# an ECO stage can take the place of routing.
+FINAL_SOURCE ?= routed
+FINAL := $(BUILD)/final/$(TOP)
+PYTHON_EXE ?= $(PYTHON)
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+STREAM_LEFS = $(shell echo 'source $(FLOW)/config.tcl; puts [concat $$tech_lef $$cell_lefs $$memory_lefs]' | tclsh)
+STREAM_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+final: $(FINAL).gds
+$(STAMPS)/final.sha: FORCE
+	@$(STAMP) $(COMMON) $(FLOW)/final.tcl -- "$(OPENROAD_VERSION)" "$(FINAL_SOURCE)" \
+	  $(call settings,DESIGN PLATFORM CELLS DETAILED ROUTING)
+
+$(FINAL).odb: $(STAMPS)/final.sha $(BUILD)/$(FINAL_SOURCE).odb
+	@mkdir -p $(BUILD)/final $(BUILD)/logs
+	FINAL_SOURCE=$(FINAL_SOURCE) $(OPENROAD) $(FLOW)/final.tcl > $(BUILD)/logs/final.log 2>&1 \
+	  || { grep -E 'FLOW ERROR|Error|ERROR' $(BUILD)/logs/final.log | tail -20; exit 1; }
+	@grep -E '^(check_|timing|cells)' $(BUILD)/logs/final.log || true
+
+# The memories have no layout in the kit, so their cells stay empty in the
+# GDS. The technology file finds its LEFs relative to the DEF's folder.
+$(FINAL).gds: $(FINAL).odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(BUILD)/final/klayout.lyt --lef-files $(STREAM_LEFS) --reference-dir $(BUILD)/final
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(TOP) -rd in_def=$(FINAL).def \
+	  -rd in_files="$(STREAM_GDS)" -rd seal_file="" -rd out_file=$@.part \
+	  -rd tech_file=$(BUILD)/final/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/logs/stream.log 2>&1 \
+	  || { grep -E 'ERROR|Error' $(BUILD)/logs/stream.log | tail -20; exit 1; }
+	@mv $@.part $@
+	@grep -E 'WARNING|ERROR' $(BUILD)/logs/stream.log | sort | uniq -c | head -20
 
 # IR SOURCES
 power_sources: $(BUILD)/reports/power_sources.toml

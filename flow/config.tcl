@@ -101,8 +101,8 @@ set rail_pitch 0.54
 set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.300}
 set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 set m7_strap {width 0.544 spacing 0.544 pitch 10.8 offset 1.0}
-set m8_strap {width 1.6 spacing 1.6 pitch 10.0 offset 2.0}
-set m9_strap {width 1.6 spacing 1.6 pitch 10.0 offset 2.0}
+set m8_strap {width 1.6 spacing 0.9 pitch 5.0 offset 2.0}
+set m9_strap {width 1.6 spacing 0.9 pitch 5.0 offset 2.0}
 set macro_m5_strap {width 0.12 spacing 0.072 pitch 2.7 offset 1.0}
 set macro_m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 1.0}
 set cut_pitch_m6_m7 0.078               ;# V6 spacing of the DRC deck (45 nm), not the LEF's
@@ -127,3 +127,18 @@ set place_pad_detail 0
 set setup_margin 0                      ;# ps
 set hold_margin 5                       ;# ps, flat timing reads hold a few ps worse
 set max_utilization 80
+
+# CLOCK TREE
+set clock_wire_layer M5                 ;# the platform's clock wire default is 51 ohm/um, M5 has 19
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set memory_clock_pin clk
+
+# DETAILED ROUTING
+set bottom_routing_layer M2
+set top_routing_layer M7                ;# M8 and M9 carry power only
+set route_end_iteration 64
+set fill_cells {
+  DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
+  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+}

@@ -15,8 +15,12 @@ report_stage_timing legalized
 # DESIGN RULES
 repair_tie_fanout -separation 5 [get_lib_pins */$tie_lo_cell/L]
 repair_tie_fanout -separation 5 [get_lib_pins */$tie_hi_cell/H]
+# The functional constraints hold scan_en low, and repair leaves a constant
+# net alone. It is freed here so that its 4,000 scan enable pins get a tree.
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
 repair_design -max_utilization $max_utilization
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 estimate_parasitics -placement
 
