@@ -129,12 +129,18 @@ The check was run on the placed database of the current outline (core
    * - clocks
      - not measured, no tree at this stage
 
-No clock tree database existed yet. The clock items were therefore run on
-two stand-ins. The placed database checked as stage ``cts`` fails as it
-should (``FAIL clock/clk/tree: 0 buffers and inverters, 4030 registers, 5
-memory clock pins``). A tree built by plain ``clock_tree_synthesis`` on a
-scratch copy, without the flow's root placement, memory leaves or repair,
-passes every item, and its figures only show that the items run:
+Clock tree database
+-------------------
+
+The clock tree database (``build/cts.odb``, copied as it stood, with the same
+site file) passes every item. The tree and the repair after it add 2,982 cells, 45 of them SLVT::
+
+    PASS slvt_share: 46 of 57009 standard cells SLVT (0.08%), macros, taps, fill and decap not counted (0 fill and decap)
+    INFO utilization: 49.35% of the 21384.9 um2 core (7383.3 um2 of cells without taps, fill and decap, 3170.1 um2 of macros), no limit after the floorplan
+    INFO parasitics: estimated with estimate_parasitics -placement
+    PASS clock/clk/tree: 1066 buffers and inverters, 4030 registers, 5 memory clock pins
+    PASS clock/cfg_clk/tree: 16 buffers and inverters, 83 registers, 0 memory clock pins
+    layout check: 13 passed, 0 failed, 20 for information
 
 .. list-table::
    :header-rows: 1
@@ -144,33 +150,53 @@ passes every item, and its figures only show that the items run:
      - spread (ps)
      - ``report_clock_skew`` (ps)
      - port registers from the mean (ps)
+     - memory clock pins (ps)
    * - ``clk``, slow
-     - 335.5 / 402.5 / 370.2
-     - 67.0
-     - 210.5
-     - 8.4
+     - 285.6 / 334.0 / 309.8
+     - 48.4
+     - 190.0
+     - 24.2
+     - 332.7 to 341.7
    * - ``clk``, fast
-     - 199.5 / 235.5 / 211.9
-     - 36.0
-     - 124.0
-     - 5.8
+     - 166.5 / 197.3 / 183.7
+     - 30.8
+     - 124.3
+     - 13.6
+     - 197.0 to 204.9
    * - ``cfg_clk``, slow
-     - 73.1 / 74.1 / 73.5
+     - 73.1 / 74.1 / 73.6
      - 1.0
      - 125.6
      - 0.5
+     -
    * - ``cfg_clk``, fast
      - 41.7 / 42.6 / 42.1
      - 0.9
      - 123.5
      - 0.5
+     -
+
+The ``report_clock_skew`` figure for ``clk`` at SS is far above the register
+spread because its worst pair ends on a clock gate, which sits early in the
+tree::
+
+    310.4 source latency u_core_reset_sync.u_sync.stage2_q_reg/CLK ^
+   -147.4 target latency u_capture.u_gate_sample.u_icg/CLK ^
+     27.0 clock uncertainty
+    190.0 setup skew
+
+The memory clock pins, hung on register leaves after the tree, arrive within
+8 ps of the latest register at both corners. The placed database checked as
+stage ``cts``, before any tree, fails as it should (``FAIL clock/clk/tree: 0
+buffers and inverters, 4030 registers, 5 memory clock pins``).
 
 Bad inputs
 ----------
 
 Each item was seen to fail on a damaged copy of the placed database or of
-its site file, made in a scratch directory. Every run below exited 1, and
-the good database passed before and after.
+its site file, made in a scratch directory. Every run below exited 1 except
+the renamed register, which is reported and passes, and the good database
+passed before and after.
 
 .. list-table::
    :header-rows: 1
@@ -217,9 +243,9 @@ the good database passed before and after.
 Not checked
 -----------
 
-- No flow clock tree, routed or final database existed, so the clock items
-  ran on a stand-in tree only, and the SPEF and global-route parasitic paths
-  were not run.
+- No routed or final database existed, so the clock figures rest on
+  parasitics estimated from the placement. Reading a SPEF and estimating from
+  the global route were not run.
 - ``report_clock_skew -clocks`` stops with ``can't read "clks"`` in this
   OpenROAD, so the check reads the report for all clocks of a corner and
   takes each clock's block.
