@@ -27,7 +27,7 @@ settings = "$$(awk '/^\# [A-Z ]+$$/ {keep = index(" $(1) ", " " substr($$0, 3) "
 STAMP = $(FLOW)/stamp.sh $@
 STAMPS := $(BUILD)/stamps
 
-.PHONY: all synth floorplan scan_swap slice_place gpl scan_stitch place cts route final power_sources image clean FORCE
+.PHONY: all synth floorplan scan_swap slice_place gpl scan_stitch place cts grt route final views image clean FORCE
 all: final
 synth: $(BUILD)/synth/$(TOP).v
 floorplan: $(BUILD)/floorplan.odb
@@ -37,6 +37,7 @@ gpl: $(BUILD)/global_place.odb
 scan_stitch: $(BUILD)/scan_stitch.odb
 place: $(BUILD)/placed.odb
 cts: $(BUILD)/cts.odb
+grt: $(BUILD)/global_route.odb
 route: $(BUILD)/routed.odb
 
 # SYNTHESIS
@@ -72,7 +73,8 @@ $(eval $(call stage,global_place,global_place,$(SDC_FILES),$(BUILD)/slice_place.
 $(eval $(call stage,scan_stitch,scan_stitch,$(SDC_FILES),$(BUILD)/global_place.odb,))
 $(eval $(call stage,place,placed,$(SDC_FILES),$(BUILD)/scan_stitch.odb,ROUTING PLACEMENT REPAIR))
 $(eval $(call stage,cts,cts,$(SDC_FILES),$(BUILD)/placed.odb,ROUTING PLACEMENT CLOCK TREE REPAIR))
-$(eval $(call stage,route,routed,$(SDC_FILES),$(BUILD)/cts.odb,ROUTING PLACEMENT CLOCK TREE REPAIR DETAILED ROUTING))
+$(eval $(call stage,global_route,global_route,$(SDC_FILES),$(BUILD)/cts.odb,ROUTING CLOCK TREE REPAIR))
+$(eval $(call stage,route,routed,$(SDC_FILES),$(BUILD)/global_route.odb,ROUTING DETAILED ROUTING))
 
 # FINAL DATABASE AND VIEWS
 # FINAL_SOURCE names the stage whose database becomes the final one, so that
@@ -108,14 +110,11 @@ $(FINAL).gds: $(FINAL).odb
 	@mv $@.part $@
 	@grep -E 'WARNING|ERROR' $(BUILD)/logs/stream.log | sort | uniq -c | head -20
 
-# IR SOURCES
-power_sources: $(BUILD)/reports/power_sources.toml
-$(STAMPS)/power_sources.sha: FORCE
-	@$(STAMP) $(COMMON) $(FLOW)/power_sources.tcl -- $(call settings,DESIGN PLATFORM CELLS IR SOURCES)
-
-$(BUILD)/reports/power_sources.toml: $(STAMPS)/power_sources.sha $(BUILD)/floorplan.odb
-	$(OPENROAD) $(FLOW)/power_sources.tcl > $(BUILD)/logs/power_sources.log 2>&1 \
-	  || { grep -E 'FLOW ERROR|Error|ERROR' $(BUILD)/logs/power_sources.log | tail -20; exit 1; }
+# TIMING VIEWS
+views: $(FINAL)_slow.lib $(FINAL)_fast.lib
+$(FINAL)_%.lib: $(FINAL).odb $(FLOW)/timing_view.tcl
+	VIEW_CORNER=$* $(OPENROAD) $(FLOW)/timing_view.tcl > $(BUILD)/logs/timing_view_$*.log 2>&1 \
+	  || { grep -E 'FLOW ERROR|Error|ERROR' $(BUILD)/logs/timing_view_$*.log | tail -20; exit 1; }
 
 # LAYOUT PICTURE
 IMAGE_STAGE ?= placed
@@ -129,3 +128,6 @@ clean:
 
 include ci.mk
 include ir.mk
+include layout.mk
+include gatesim.mk
+include signoff.mk

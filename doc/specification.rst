@@ -296,6 +296,10 @@ with 5 fF.
      - south, beside configuration
      - 2.0 ns of the 10 ns shift clock
 
+The block is implemented as one flat level with no hardened partition, so
+its own timing at sign-off is also its flat timing. No separate flat timing
+run across a hierarchy is needed.
+
 Floorplan
 ---------
 

@@ -135,8 +135,6 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set memory_clock_pin clk
 
 # DETAILED ROUTING
-set bottom_routing_layer M2
-set top_routing_layer M7                ;# M8 and M9 carry power only
 set route_end_iteration 64
 set fill_cells {
   DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L

@@ -1,0 +1,34 @@
+# SIGN-OFF
+# The whole sign-off run on the final database, then the project's own checks
+# of what the sign-off command does not measure. Every step runs even when an
+# earlier one fails, and the summary line counts them.
+
+SIGNOFF_DIR ?= $(BUILD)/signoff
+SIGNOFF_CONFIG ?= signoff/nobeoka_eq.toml
+SIGNOFF_JOBS ?= $(THREADS)
+LAYOUT_STAGES := placed cts routed
+
+.PHONY: signoff signoff_run own_checks
+signoff: final
+	@$(MAKE) --no-print-directory own_checks signoff_run
+
+signoff_run:
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR) -j $(SIGNOFF_JOBS)
+
+own_checks:
+	@mkdir -p $(BUILD)/logs
+	@passed=0; failed=0; \
+	step() { name=$$1; shift; \
+	  if "$$@" > $(BUILD)/logs/own_$$name.log 2>&1; then passed=$$((passed + 1)); echo "PASS $$name"; \
+	  else failed=$$((failed + 1)); echo "FAIL $$name"; tail -15 $(BUILD)/logs/own_$$name.log; fi; \
+	  grep -E '^(PASS|FAIL|INFO) |: (PASS|FAIL)' $(BUILD)/logs/own_$$name.log | head -40; }; \
+	for stage in $(LAYOUT_STAGES); do \
+	  step layout_$$stage $(MAKE) --no-print-directory layout_checks LAYOUT_DB=$(BUILD)/$$stage.odb LAYOUT_STAGE=$$stage THREADS=$(THREADS); \
+	done; \
+	step layout_final $(MAKE) --no-print-directory layout_checks LAYOUT_STAGE=final \
+	  LAYOUT_SPEF=$(BUILD)/final/$(TOP).spef THREADS=$(THREADS); \
+	step scan_sim $(MAKE) --no-print-directory scan_sim THREADS=$(THREADS); \
+	step four_state_sim $(MAKE) --no-print-directory four_state_sim THREADS=$(THREADS); \
+	step feedthrough_sim $(MAKE) --no-print-directory feedthrough_sim THREADS=$(THREADS); \
+	echo "own checks: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
