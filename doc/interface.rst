@@ -153,7 +153,11 @@ clock.
      - scan chain outputs
 
 In the RTL ``scan_out`` is tied low and ``scan_in`` is unused. The chains are
-stitched after placement, so only the netlist shifts through them.
+stitched after placement, so only the netlist shifts through them. In the
+netlist each ``scan_out`` is driven by the last flop of its chain, so its
+value is unspecified while ``test_mode`` is 0. Every scan flop has only an
+inverting output, so a chain of an odd length passes its data through
+inverted.
 
 Samples and decisions
 ---------------------
@@ -390,6 +394,13 @@ set and ``CAPTURE_RUNNING`` is cleared once the soft values of entry 511 are
 written, 8 or 9 cycles after the word of entry 511 was sampled. A trigger
 while the unit is unarmed or a capture runs changes nothing and sets the
 sticky flag ``TRIGGER_IGNORED``.
+
+After an ``ABORT``, entries 0 to ``CAPTURE_COUNT`` - 1 are whole entries of
+the aborted capture. Words already in the pipeline at the abort get no soft
+write, so entries at and above ``CAPTURE_COUNT`` are undefined: their symbol
+fields may hold the aborted capture's words while their soft fields still
+hold an earlier capture's values. Software must read no further than
+``CAPTURE_COUNT``.
 
 Capture memory reads
 ~~~~~~~~~~~~~~~~~~~~

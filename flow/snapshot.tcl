@@ -14,7 +14,14 @@ gui::set_display_controls "*" visible false
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Misc/Instances/*" visible false
 gui::set_display_controls "Misc/Scale bar" visible true
-gui::set_display_controls "Layers/M4" visible true
+# Routed stages show the signal layers, the others the memory pins on M4
+if {[string match *rout* $stage]} {
+  foreach layer {M2 M3 M4 M5 M6 M7} {
+    gui::set_display_controls "Layers/$layer" visible true
+  }
+} else {
+  gui::set_display_controls "Layers/M4" visible true
+}
 gui::set_display_controls "Shape Types/Pins" visible true
 save_image -area $area -resolution $resolution $report_dir/$stage.png
 exit
