@@ -27,7 +27,7 @@ settings = "$$(awk '/^\# [A-Z ]+$$/ {keep = index(" $(1) ", " " substr($$0, 3) "
 STAMP = $(FLOW)/stamp.sh $@
 STAMPS := $(BUILD)/stamps
 
-.PHONY: all synth floorplan scan_swap slice_place gpl scan_stitch place cts grt route final views image clean FORCE
+.PHONY: all synth floorplan scan_swap slice_place gpl scan_stitch place cts grt route eco final views image clean FORCE
 all: final
 synth: $(BUILD)/synth/$(TOP).v
 floorplan: $(BUILD)/floorplan.odb
@@ -75,6 +75,12 @@ $(eval $(call stage,place,placed,$(SDC_FILES),$(BUILD)/scan_stitch.odb,ROUTING P
 $(eval $(call stage,cts,cts,$(SDC_FILES),$(BUILD)/placed.odb,ROUTING PLACEMENT CLOCK TREE REPAIR))
 $(eval $(call stage,global_route,global_route,$(SDC_FILES),$(BUILD)/cts.odb,ROUTING CLOCK TREE REPAIR))
 $(eval $(call stage,route,routed,$(SDC_FILES),$(BUILD)/global_route.odb,ROUTING DETAILED ROUTING))
+
+# ECO
+# A round of repair on the routed database against its extraction, taken as
+# the final database with FINAL_SOURCE=eco.
+$(eval $(call stage,eco,eco,$(SDC_FILES),$(BUILD)/routed.odb,ROUTING REPAIR DETAILED ROUTING ECO))
+eco: $(BUILD)/eco.odb
 
 # FINAL DATABASE AND VIEWS
 # FINAL_SOURCE names the stage whose database becomes the final one, so that

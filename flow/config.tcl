@@ -136,7 +136,13 @@ set memory_clock_pin clk
 
 # DETAILED ROUTING
 set route_end_iteration 64
-set fill_cells {
-  DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
-  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+set fill_cells {}
+foreach flavour {L SL} {
+  foreach fill {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${fill}_ASAP7_75t_$flavour
+  }
 }
+
+# ECO
+set eco_setup_margin 5                  ;# ps
+set eco_hold_margin 5                   ;# ps

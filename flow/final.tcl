@@ -4,6 +4,17 @@ set_cell_rules
 set ::clock_tree_built 1
 read_constraints
 check_constraints final
+
+# The cell counts leave out the fill and decap cells placed below.
+set counts [cell_counts]
+puts [format "cells: %d, %d without buffers, %d SLVT (%.1f%%)" [dict get $counts cells] \
+  [expr {[dict get $counts cells] - [dict get $counts buffers]}] [dict get $counts slvt] \
+  [expr {100.0 * [dict get $counts slvt] / [dict get $counts cells]}]]
+
+# FILL
+# Every row is filled, each flavour's cells with fillers of its own implant.
+filler_placement $fill_cells
+check_placement -verbose
 connect_supplies
 check_supplies legal
 set final_dir $build_dir/final
@@ -26,10 +37,6 @@ foreach corner {slow fast} {
 }
 tee -file $report_dir/final.checks.rpt -quiet {report_check_types -max_slew -max_capacitance -max_fanout -violators}
 report_clock_skew -digits 1
-set counts [cell_counts]
-puts [format "cells: %d, %d without buffers, %d SLVT (%.1f%%)" [dict get $counts cells] \
-  [expr {[dict get $counts cells] - [dict get $counts buffers]}] [dict get $counts slvt] \
-  [expr {100.0 * [dict get $counts slvt] / [dict get $counts cells]}]]
 report_design_area
 
 # VIEWS

@@ -17,12 +17,6 @@ set violations [detailed_route_num_drvs]
 puts "routing: $violations violations after detailed routing"
 check_antennas -report_file $report_dir/route.antenna.rpt
 
-# FILL
-filler_placement $fill_cells
-check_placement -verbose
-connect_supplies
-check_supplies legal
-
 write_stage routed
 if {$violations > 0} {
   flow_fail "$violations routing violations remain (see $report_dir/route.drc.rpt)"
