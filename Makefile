@@ -79,7 +79,10 @@ $(eval $(call stage,route,routed,$(SDC_FILES),$(BUILD)/global_route.odb,ROUTING 
 # ECO
 # A round of repair on the routed database against its extraction, taken as
 # the final database with FINAL_SOURCE=eco.
-$(eval $(call stage,eco,eco,$(SDC_FILES),$(BUILD)/routed.odb,ROUTING REPAIR DETAILED ROUTING ECO))
+$(BUILD)/routed.spef: $(BUILD)/routed.odb $(FLOW)/extract.tcl
+	EXTRACT_STAGE=routed $(OPENROAD) $(FLOW)/extract.tcl > $(BUILD)/logs/extract_routed.log 2>&1 \
+	  || { grep -E 'FLOW ERROR|Error|ERROR' $(BUILD)/logs/extract_routed.log | tail -20; exit 1; }
+$(eval $(call stage,eco,eco,$(SDC_FILES),$(BUILD)/routed.odb $(BUILD)/routed.spef,ROUTING REPAIR DETAILED ROUTING ECO))
 eco: $(BUILD)/eco.odb
 
 # FINAL DATABASE AND VIEWS
@@ -95,7 +98,7 @@ STREAM_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/g
 final: $(FINAL).gds
 $(STAMPS)/final.sha: FORCE
 	@$(STAMP) $(COMMON) $(FLOW)/final.tcl -- "$(OPENROAD_VERSION)" "$(FINAL_SOURCE)" \
-	  $(call settings,DESIGN PLATFORM CELLS DETAILED ROUTING)
+	  $(call settings,DESIGN PLATFORM CELLS FILL)
 
 $(FINAL).odb: $(STAMPS)/final.sha $(BUILD)/$(FINAL_SOURCE).odb
 	@mkdir -p $(BUILD)/final $(BUILD)/logs
@@ -109,11 +112,11 @@ $(FINAL).gds: $(FINAL).odb
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $(BUILD)/final/klayout.lyt --lef-files $(STREAM_LEFS) --reference-dir $(BUILD)/final
 	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(TOP) -rd in_def=$(FINAL).def \
-	  -rd in_files="$(STREAM_GDS)" -rd seal_file="" -rd out_file=$@.part \
+	  -rd in_files="$(STREAM_GDS)" -rd seal_file="" -rd out_file=$(FINAL).part.gds \
 	  -rd tech_file=$(BUILD)/final/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/logs/stream.log 2>&1 \
 	  || { grep -E 'ERROR|Error' $(BUILD)/logs/stream.log | tail -20; exit 1; }
-	@mv $@.part $@
+	@mv $(FINAL).part.gds $@
 	@grep -E 'WARNING|ERROR' $(BUILD)/logs/stream.log | sort | uniq -c | head -20
 
 # TIMING VIEWS

@@ -3,7 +3,7 @@
 # of what the sign-off command does not measure. Every step runs even when an
 # earlier one fails, and the summary line counts them.
 
-SIGNOFF_DIR ?= $(BUILD)/signoff
+SIGNOFF_DIR ?= $(BUILD)/signoff/$(TOP)
 SIGNOFF_CONFIG ?= signoff/nobeoka_eq.toml
 SIGNOFF_JOBS ?= $(THREADS)
 LAYOUT_STAGES := placed cts routed

@@ -304,8 +304,9 @@ Floorplan
 ---------
 
 The outline is a 2:1 rectangle sized from the first synthesis at 46%
-utilization, counting standard cells and macros over the core. Its final
-size is fixed at RTL freeze.
+utilization, counting standard cells and macros over the core. At RTL freeze
+it is fixed at a die of 213.30 x 106.65 um (22,748 um2) and a core of
+208.98 x 102.33 um, with 2.16 um between them on every side.
 
 - The four capture memories (16.72 x 42.0 um) stand in two end columns. The
   sample memories are at the north-west and south-west corners, mirrored so
@@ -349,6 +350,14 @@ The memory clock pins join the register tree after it is built, rather than
 a separate macro tree. LVT is the base flavour for flops and clock buffers,
 and SLVT is used only where repair needs it, within 35% of all cells.
 ``cfg_clk`` has a small local tree at the configuration port.
+
+RTL freeze
+----------
+
+The RTL is frozen as it stands at commit 6542317, the last change to
+``rtl``. The first pass through routing and sign-off called for no RTL
+change. From now on an RTL change needs a reason from a report, a review
+finding or a failing test, and is recorded in ``runs``.
 
 Verification
 ------------

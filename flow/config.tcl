@@ -136,9 +136,13 @@ set memory_clock_pin clk
 
 # DETAILED ROUTING
 set route_end_iteration 64
+
+# FILL
+# Decap cells placed after routing can break the spacing to wires, so the
+# rows are filled with plain fillers only.
 set fill_cells {}
 foreach flavour {L SL} {
-  foreach fill {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+  foreach fill {FILLER FILLERxp5} {
     lappend fill_cells ${fill}_ASAP7_75t_$flavour
   }
 }
@@ -146,3 +150,6 @@ foreach flavour {L SL} {
 # ECO
 set eco_setup_margin 5                  ;# ps
 set eco_hold_margin 5                   ;# ps
+set config_clock_delay_cell BUFx4_ASAP7_75t_L
+set config_clock_lead 20                ;# ps by which cfg_clk follows clk at SS
+set config_clock_delay_limit 16

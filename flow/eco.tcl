@@ -7,18 +7,25 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 
 # EXTRACTED PARASITICS
-# The round repairs against the routed block's extraction, with the rules
-# that the final stage uses.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $report_dir/eco_start.spef
+# The round repairs against the routed block's extraction, made in a session
+# of its own (flow/extract.tcl) with the rules that the final stage uses.
 foreach corner {slow fast} {
-  read_spef -corner $corner $report_dir/eco_start.spef
+  read_spef -corner $corner $build_dir/routed.spef
 }
 report_stage_timing eco_start
 
 # REPAIR
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc port_location {port} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax]) / double($dbu)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax]) / double($dbu)}]
+  return [list $x $y]
+}
 set before {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -26,6 +33,45 @@ foreach inst [$block getInsts] {
   }
 }
 global_route -start_incremental
+
+# SCAN OUTPUT BUFFERS
+# Scan stitching leaves each chain's last flop driving its scan_out pin, and
+# sign-off wants a buffer at every port.
+set scan_buffers 0
+foreach port [get_ports scan_out*] {
+  set name [get_full_name $port]
+  set net [[$block findBTerm $name] getNet]
+  set driver [[$net getFirstOutput] getInst]
+  if {[string match BUF* [[$driver getMaster] getName]]} {
+    continue
+  }
+  insert_buffer -buffer_cell $port_buffer -net [$net getName] -location [port_location $name] \
+    -buffer_name scan_out_buffer -net_name scan_out_net
+  incr scan_buffers
+}
+puts "eco: $scan_buffers scan outputs buffered"
+
+# CONFIGURATION CLOCK DELAY
+# In shift mode one tester clock drives both clock pins, so every path from
+# a cfg_clk register or from cfg_rst_n into a clk register sees the cfg_clk
+# tree's shorter insertion (74 against 310 ps at SS) as a hold miss. Delay
+# buffers at the cfg_clk pin bring its mean arrival just behind the clk
+# tree's. The functional mode keeps both clocks asynchronous, and its port
+# budgets count from each tree's own mean arrival.
+set clk_mean [mean_clock_arrival clk slow]
+set delays 0
+while {[mean_clock_arrival cfg_clk slow] < $clk_mean + $config_clock_lead} {
+  if {$delays >= $config_clock_delay_limit} {
+    flow_fail "cfg_clk still arrives [expr {$clk_mean - [mean_clock_arrival cfg_clk slow]}] ps ahead of clk after $delays delay buffers"
+  }
+  set net [[$block findBTerm cfg_clk] getNet]
+  insert_buffer -buffer_cell $config_clock_delay_cell -net [$net getName] \
+    -location [port_location cfg_clk] -buffer_name cfg_clk_delay -net_name cfg_clk_delayed
+  incr delays
+}
+puts [format "eco: %d delay buffers on cfg_clk, mean arrival %.1f ps against %.1f ps on clk at SS" \
+  $delays [mean_clock_arrival cfg_clk slow] $clk_mean]
+
 repair_design -max_utilization $max_utilization
 repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $max_utilization
 unset_case_analysis [get_ports scan_en]

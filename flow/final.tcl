@@ -20,7 +20,15 @@ check_supplies legal
 set final_dir $build_dir/final
 file mkdir $final_dir
 
+# VIEWS
+write_db $final_dir/$design_top.odb
+write_def $final_dir/$design_top.def
+write_verilog -remove_cells [concat $fill_cells $tap_cell] $final_dir/$design_top.v
+write_sdc -no_timestamp $final_dir/$design_top.sdc
+write_abstract_lef -bloat_occupied_layers $final_dir/$design_top.lef
+
 # PARASITICS
+# Extraction drops the router's patches, so it follows the written views.
 # The kit has one extraction rule set, so both corners read the same SPEF.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
@@ -39,9 +47,3 @@ tee -file $report_dir/final.checks.rpt -quiet {report_check_types -max_slew -max
 report_clock_skew -digits 1
 report_design_area
 
-# VIEWS
-write_db $final_dir/$design_top.odb
-write_def $final_dir/$design_top.def
-write_verilog -remove_cells [concat $fill_cells $tap_cell] $final_dir/$design_top.v
-write_sdc -no_timestamp $final_dir/$design_top.sdc
-write_abstract_lef -bloat_occupied_layers $final_dir/$design_top.lef

@@ -3,8 +3,8 @@ Runs
 
 One row per run that reached a stage worth recording. Timing is at the SS
 corner for setup and the FF corner for hold, in the ``func`` mode, with ideal
-clocks before the clock tree. Overflow is the global router's, DRC the
-detailed router's. A record with the diagnosis is named in the last column.
+clocks before the clock tree and sign-off's extracted figures after routing.
+Overflow is the global router's, DRC the detailed router's unless noted. A record with the diagnosis is named in the last column.
 
 .. list-table::
    :header-rows: 1
@@ -89,6 +89,16 @@ detailed router's. A record with the diagnosis is named in the last column.
      - not routed
      - 47.6% with memories
      - ``006_scan_chain_order.rst``
+   * - 007
+     - 24fcd0a
+     - routed and signed off, first whole run
+     - -13.8
+     - -52.2
+     - -0.9 (shift -210)
+     - 0
+     - 0 in the router, 23,433 at sign-off (patches lost)
+     - 7,389, 49.7%
+     - ``007_first_route.rst``
    * - IR
      - 63db1af
      - static IR on the placed database of run 006

@@ -10,10 +10,11 @@ samples and soft values for retraining, and carries the neighbouring lane's
 256-bit bus from north to south. It is built flat on ASAP7 with five SRAM
 macros, about 50,000 cells at four channels.
 
-![Placed layout](runs/placed.png)
+![Routed layout](runs/routed.png)
 
-The repaired placement of run 003b: memories in the four corners and beside
-the model store at the south-west, the eight stripes between them.
+The routed block of run 007: memories in the four corners and beside the
+model store at the south-west, the eight datapath stripes between them,
+signal wiring on M2 to M7.
 
 The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, and the design review table is `doc/design_review.rst`.
@@ -35,8 +36,14 @@ a line `N passed, N failed`. `.ci/run` installs what it needs and calls it.
 | command | result |
 |---|---|
 | `make synth` | `build/synth/nobeoka_eq.v`, synthesized at SS |
-| `make gpl` | through global placement |
-| `make place` | `build/placed.odb`, legalized and repaired at SS and FF |
+| `make place` | `build/placed.odb`, scan stitched, legalized and repaired at SS and FF |
+| `make cts` | `build/cts.odb`, clock trees built and repaired with propagated clocks |
+| `make grt`, `make route` | `build/global_route.odb`, then `build/routed.odb` |
+| `make eco` | `build/eco.odb`, one repair round on the routed block's extraction |
+| `make final` | `build/final/`: database, DEF, netlist, SDC, LEF, SPEF and GDS, from `FINAL_SOURCE` (`routed` or `eco`) |
+| `make views` | Liberty timing views of the final block, one corner a session |
+| `make signoff` | the final block, the project's own checks and the whole `signoff run` |
+| `make own_checks` | layout checks on every stage, scan shift, four-state and feedthrough simulations |
 | `make ir` | the static IR estimate on the placed database |
 | `python3 model/gen_vectors.py` | the vectors in `tests/cases` |
 
