@@ -88,7 +88,7 @@ eco: $(BUILD)/eco.odb
 # FINAL DATABASE AND VIEWS
 # FINAL_SOURCE names the stage whose database becomes the final one, so that
 # an ECO stage can take the place of routing.
-FINAL_SOURCE ?= routed
+FINAL_SOURCE ?= eco
 FINAL := $(BUILD)/final/$(TOP)
 PYTHON_EXE ?= $(PYTHON)
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7

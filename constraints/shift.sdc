@@ -48,7 +48,7 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
 source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
 
-set core_in [get_ports {rst_n smp_valid smp_data[*] ctl_commit ctl_capture ft_in_valid ft_in_data[*] scan_in[*]}]
+set core_in [get_ports {rst_n smp_valid smp_data[*] ctl_commit ctl_capture ft_in_valid ft_in_data[*] scan_in[0] scan_in[1] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
 set_input_delay {*}$core_clock -max 2000 $core_in
 set_input_delay {*}$core_clock -min 0 $core_in
 
@@ -59,7 +59,9 @@ set_output_delay {*}$core_clock -min 0 $core_out
 # CFG_CLK PORTS
 set config_clock [at_mean_arrival cfg_clk]
 
-set config_in [get_ports {cfg_rst_n cfg_req cfg_write cfg_addr[*] cfg_wdata[*]}]
+# Scan stitching starts chain 2 with the cfg_clk flops, so scan_in[2] is
+# launched against the clock that captures it.
+set config_in [get_ports {cfg_rst_n cfg_req cfg_write cfg_addr[*] cfg_wdata[*] scan_in[2]}]
 set_input_delay {*}$config_clock -max 2000 $config_in
 set_input_delay {*}$config_clock -min 0 $config_in
 

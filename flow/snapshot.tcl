@@ -5,7 +5,9 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set area [list 0 0 [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
-set resolution [expr {double([$die yMax]) / $dbu / 800}]
+# Routed pictures are kept smaller, since every wire shows
+set pixels [expr {[regexp {rout|eco} $stage] ? 400 : 800}]
+set resolution [expr {double([$die yMax]) / $dbu / $pixels}]
 
 # PLACEMENT
 gui::clear_highlights -1
@@ -15,7 +17,7 @@ gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Misc/Instances/*" visible false
 gui::set_display_controls "Misc/Scale bar" visible true
 # Routed stages show the signal layers, the others the memory pins on M4
-if {[string match *rout* $stage]} {
+if {[regexp {rout|eco} $stage]} {
   foreach layer {M2 M3 M4 M5 M6 M7} {
     gui::set_display_controls "Layers/$layer" visible true
   }

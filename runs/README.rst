@@ -99,6 +99,16 @@ Overflow is the global router's, DRC the detailed router's unless noted. A recor
      - 0 in the router, 23,433 at sign-off (patches lost)
      - 7,389, 49.7%
      - ``007_first_route.rst``
+   * - 008
+     - cf2453c
+     - ECO round on the routed block, second whole run
+     - +6.6
+     - 0
+     - +2.6 (shift -93, -52 after the constraint fix)
+     - 0
+     - 0 in the router and at sign-off
+     - 7,399, 49.7%
+     - ``008_eco.rst``
    * - IR
      - 63db1af
      - static IR on the placed database of run 006

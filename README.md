@@ -59,25 +59,36 @@ Python 3 and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 ## Targets
 
-Figures come from run 006 (commit d6c30d2) unless the run column says otherwise. The
-design is not signed off: no clock tree, routing or GDS exists yet, so every
-timing figure below is placed timing with ideal clocks.
+Figures come from the whole sign-off run of run 008 (final database built at
+commit cf2453c with `FINAL_SOURCE=eco`, `signoff run` with `--record`) unless the run column says
+otherwise. The design is not signed off yet. That run ended `SIGNOFF FAIL`
+only because its pending rows, written before routing, no longer matched a
+failure. They have since been replaced, and the two misses left stand in
+`signoff/pending`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, `func`, SS | slack >= 0 at 903.5 ps | +44.2 ps (placed, ideal clocks) | run 006 |
-| hold, `func`, FF | slack >= 0 | +5.2 ps (placed, ideal clocks) | run 006 |
-| setup and hold, `shift` | slack >= 0 at 10 ns | not timed yet | |
-| throughput | 8 symbols per cycle | 8 | bench `workload`, signoff bench check |
-| latency | constant, at most 12 cycles | 8 on every word | bench `workload` |
-| SLVT share | at most 35% of cells | 0.0% (1 cell), before the tree | run 006 |
-| static IR drop | at most 3% per rail | VDD 3.28%, VSS 2.63% (estimate on the placed database; worse rail 2.6 to 3.9% over bump positions) | `runs/ir_placed.rst` |
-| slice registers | within 1 um of their sites | 3,437 of 3,437 after legalization | run 006 |
-| size | about 49,000 cells | 50,145 logic cells (53,712 with buffers) | run 001 |
-| outline | 2:1 at 46% | die 213.30 x 106.65 um, 45.97% | run 003 |
-| bench | every run passes | 10 of 10 | signoff bench check |
-| coverage | 90% lines and branches | 100% lines, 99.0% branches | signoff coverage check |
-| mutants | 85% of 30, 70% of 20 in control | 96.7%, 95.0% | signoff mutants check |
+| setup, `func` | slack >= 0 at 903.5 ps, SS TT FF | +6.6 ps at SS, +142.2 at TT, +198.1 at FF | run 008, sign-off |
+| hold, `func` | slack >= 0, SS TT FF | +4.6 ps at SS, +7.6 at TT, +2.6 at FF | run 008, sign-off |
+| setup, `shift` | slack >= 0 at 10 ns | +4.757 ns at SS | run 008, sign-off |
+| hold, `shift` | slack >= 0 | -52 ps at SS, -43 at TT, -36 at FF, 3 to 4 endpoints from `scan_in[2]` (open) | timing-only sign-off after the `shift` constraint fix |
+| port registers | within 5% or 30 ps of the mean arrival | 24.8 ps at most | run 008, sign-off |
+| clock slew | at most 60 ps at TT | 47.6 ps | run 008, sign-off |
+| throughput | 8 symbols per cycle | 8 | bench `workload`, sign-off |
+| latency | constant, at most 12 cycles | 8 on every word | bench `workload`, sign-off |
+| SLVT share | at most 35% of cells | 52 of 57,213 cells (0.09%) | run 008, `make own_checks` |
+| static IR drop | at most 3% per rail at SS | 1.77% (11.1 mV) on the worse rail, fed at 72 bump points a rail | run 008, sign-off |
+| power | reported | 54.3 mW at SS with the workload (4.8 mW clock) | run 008, sign-off |
+| slice registers | within 1 um of their sites | 3,437 of 3,437 at placement, tree, routing and final | run 008, `make own_checks` |
+| feedthrough | exactly two register stages | 257 of 257 bits by structure, 412 cycles in simulation | run 008, `make own_checks` |
+| scan | 16 chains, every element shifts | 16 chains of 257 to 258, 4,113 flops and 1 lockup latch in order | run 008, `make own_checks` |
+| reset | no unknown control output after reset | passes (four-state Icarus run) | run 008, `make own_checks` |
+| size | about 49,000 cells | 50,140 logic cells, 57,213 placed cells | run 008, sign-off |
+| outline | 2:1 at 46% | die 213.30 x 106.65 um (22,748 um2), 49.7% utilization after routing | run 008, sign-off |
+| routing and decks | no marker | 0 router markers, 0 deck markers beyond the 17 rules that stock blocks break, LVS traced clean | run 008, sign-off |
+| bench | every run passes | 11 of 11 | sign-off bench check |
+| coverage | 90% lines and branches | 100% lines, 99.0% branches | sign-off coverage check |
+| mutants | 85% of 30, 70% of 20 in control | 100%, 95.0% | sign-off mutants check |
 
 ## Status
 
@@ -85,16 +96,21 @@ Closed:
 
 - specification, interface note and design review table
 - bit-exact reference model and its vectors
-- full RTL at `CHANNELS` = 4, chosen from the first synthesis count
-- self-checking testbench with ten runs, passing, with mutants and coverage
-- constraints for `func` and `shift`, passing the early sign-off
-- flow through legalized and repaired placement, with scan stitched in 16
-  chains that each end on a `clk` flop, and placed timing met at SS
+- full RTL at `CHANNELS` = 4, frozen at commit 6542317
+- self-checking testbench with eleven runs, passing, with mutants and coverage
+- constraints for `func` and `shift`
+- the flow from synthesis to GDS: scan in 16 chains, one `clk` tree rooted
+  near the core centre, routing on M2 to M7 with M8 and M9 for power, an ECO
+  round on the routed block, views (DEF, netlist, SDC, LEF, SPEF, Liberty
+  by `make views`) and GDS
+- the power grid up to M9, with the bump feed points given to sign-off
+- the project's own checks (`make own_checks`): layout checks on every stage,
+  scan shift, four-state and feedthrough simulations, each seen to fail on a
+  bad input (`runs/layout_checks.rst`, `runs/gate_simulation.rst`)
+- the first whole sign-off runs (runs 007 and 008)
 
 Open (each miss is listed with its figure in `signoff/pending`):
 
-- the power grid above M6, which gives 3.28% of drop on VDD in the placed estimate
-- clock tree, routing, GDS and the first whole sign-off run
-- `scan_en` is still one unbuffered net of 4,130 pins at placement
-- own scripts for the scan shift simulation, the four-state simulation, the
-  stand-alone slice placement, feedthrough and SLVT checks
+- `scan_in[2]` has no port buffer and misses hold in `shift` by up to 52 ps
+  into the first `cfg_clk` flops of chain 2
+- the locked cell limit is twice the planned count, listed as a pending row
