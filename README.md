@@ -12,7 +12,7 @@ macros, about 50,000 cells at four channels.
 
 ![Routed layout](runs/routed.png)
 
-The routed block of run 007: memories in the four corners and beside the
+The routed block of run 008, after its ECO round: memories in the four corners and beside the
 model store at the south-west, the eight datapath stripes between them,
 signal wiring on M2 to M7.
 
@@ -61,10 +61,11 @@ Python 3 and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 Figures come from the whole sign-off run of run 008 (final database built at
 commit cf2453c with `FINAL_SOURCE=eco`, `signoff run` with `--record`) unless the run column says
-otherwise. The design is not signed off yet. That run ended `SIGNOFF FAIL`
-only because its pending rows, written before routing, no longer matched a
-failure. They have since been replaced, and the two misses left stand in
-`signoff/pending`.
+otherwise. The design is not signed off yet. That run ended `SIGNOFF FAIL`,
+and every check that failed did so only on a pending row written before
+routing under which nothing failed any more. Those rows have since been
+removed. The two checks left open (`slack` for hold in `shift`, and
+`electrical` for one port buffer) stand in `signoff/pending`.
 
 | target | limit | measured | run |
 |---|---|---|---|
