@@ -10,7 +10,8 @@ SDC_FILES ?= $(call json,d["flow"]["sdc"])
 
 export FLOW_DIR := $(FLOW)
 export BUILD_DIR := $(BUILD)
-export THREADS RTL_FILES SDC_FILES
+SHIFT_SDC ?= constraints/shift.sdc
+export THREADS RTL_FILES SDC_FILES SHIFT_SDC
 export TMPDIR := /tmp
 
 YOSYS_VERSION := $(shell yosys -V)
@@ -36,7 +37,7 @@ slice_place: $(BUILD)/slice_place.odb
 gpl: $(BUILD)/global_place.odb
 scan_stitch: $(BUILD)/scan_stitch.odb
 place: $(BUILD)/placed.odb
-cts: $(BUILD)/cts.odb
+cts: $(BUILD)/cts_shift.odb
 grt: $(BUILD)/global_route.odb
 route: $(BUILD)/routed.odb
 
@@ -63,7 +64,7 @@ $(BUILD)/$(2).odb: $(STAMPS)/$(2).sha $(4)
 	@mkdir -p $(BUILD)/logs
 	$$(OPENROAD) $(FLOW)/$(1).tcl > $(BUILD)/logs/$(2).log 2>&1 \
 	  || { grep -E 'FLOW ERROR|Error|ERROR' $(BUILD)/logs/$(2).log | tail -20; exit 1; }
-	@grep -E '^(outline|check_|scan|slice|timing|placement|cells|congestion|clock|routing|antenna|drc)' $(BUILD)/logs/$(2).log || true
+	@grep -E '^(outline|check_|scan|slice|timing|placement|cells|congestion|clock|routing|antenna|drc|shift|eco)' $(BUILD)/logs/$(2).log || true
 endef
 
 $(eval $(call stage,floorplan,floorplan,$(FLOW)/pins.tcl $(FLOW)/pdn.tcl $(SDC_FILES),$(BUILD)/synth/$(TOP).v,FLOORPLAN PINS POWER GRID))
@@ -72,8 +73,9 @@ $(eval $(call stage,slice_place,slice_place,$(SDC_FILES),$(BUILD)/scan_swap.odb,
 $(eval $(call stage,global_place,global_place,$(SDC_FILES),$(BUILD)/slice_place.odb,ROUTING PLACEMENT))
 $(eval $(call stage,scan_stitch,scan_stitch,$(SDC_FILES),$(BUILD)/global_place.odb,))
 $(eval $(call stage,place,placed,$(SDC_FILES),$(BUILD)/scan_stitch.odb,ROUTING PLACEMENT REPAIR))
-$(eval $(call stage,cts,cts,$(SDC_FILES),$(BUILD)/placed.odb,ROUTING PLACEMENT CLOCK TREE REPAIR))
-$(eval $(call stage,global_route,global_route,$(SDC_FILES),$(BUILD)/cts.odb,ROUTING CLOCK TREE REPAIR))
+$(eval $(call stage,cts,cts,$(FLOW)/clock_report.tcl $(SDC_FILES),$(BUILD)/placed.odb,ROUTING PLACEMENT CLOCK TREE REPAIR))
+$(eval $(call stage,cts_shift,cts_shift,$(FLOW)/shift_hold.tcl $(SHIFT_SDC),$(BUILD)/cts.odb,REPAIR))
+$(eval $(call stage,global_route,global_route,$(SDC_FILES),$(BUILD)/cts_shift.odb,ROUTING CLOCK TREE REPAIR))
 $(eval $(call stage,route,routed,$(SDC_FILES),$(BUILD)/global_route.odb,ROUTING DETAILED ROUTING))
 
 # ECO
@@ -82,7 +84,9 @@ $(eval $(call stage,route,routed,$(SDC_FILES),$(BUILD)/global_route.odb,ROUTING 
 $(BUILD)/routed.spef: $(BUILD)/routed.odb $(FLOW)/extract.tcl
 	EXTRACT_STAGE=routed $(OPENROAD) $(FLOW)/extract.tcl > $(BUILD)/logs/extract_routed.log 2>&1 \
 	  || { grep -E 'FLOW ERROR|Error|ERROR' $(BUILD)/logs/extract_routed.log | tail -20; exit 1; }
-$(eval $(call stage,eco,eco,$(SDC_FILES),$(BUILD)/routed.odb $(BUILD)/routed.spef,ROUTING REPAIR DETAILED ROUTING ECO))
+$(eval $(call stage,eco,eco_repair,$(FLOW)/clock_report.tcl $(SDC_FILES),$(BUILD)/routed.odb $(BUILD)/routed.spef,ROUTING CLOCK TREE REPAIR ECO))
+$(eval $(call stage,eco_shift,eco_shift,$(FLOW)/shift_hold.tcl $(SHIFT_SDC),$(BUILD)/eco_repair.odb,REPAIR))
+$(eval $(call stage,eco_route,eco,$(SDC_FILES),$(BUILD)/eco_shift.odb,ROUTING DETAILED ROUTING))
 eco: $(BUILD)/eco.odb
 
 # FINAL DATABASE AND VIEWS

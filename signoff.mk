@@ -6,7 +6,8 @@
 SIGNOFF_DIR ?= $(BUILD)/signoff/$(TOP)
 SIGNOFF_CONFIG ?= signoff/nobeoka_eq.toml
 SIGNOFF_JOBS ?= $(THREADS)
-LAYOUT_STAGES := placed cts routed
+# stage:database for each stage checked before the final one
+LAYOUT_STAGES := placed:placed cts:cts_shift routed:routed eco:eco
 
 .PHONY: signoff signoff_run own_checks
 signoff: final
@@ -22,8 +23,8 @@ own_checks:
 	  if "$$@" > $(BUILD)/logs/own_$$name.log 2>&1; then passed=$$((passed + 1)); echo "PASS $$name"; \
 	  else failed=$$((failed + 1)); echo "FAIL $$name"; tail -15 $(BUILD)/logs/own_$$name.log; fi; \
 	  grep -E '^(PASS|FAIL|INFO) |: (PASS|FAIL)' $(BUILD)/logs/own_$$name.log | head -40; }; \
-	for stage in $(LAYOUT_STAGES); do \
-	  step layout_$$stage $(MAKE) --no-print-directory layout_checks LAYOUT_DB=$(BUILD)/$$stage.odb LAYOUT_STAGE=$$stage THREADS=$(THREADS); \
+	for pair in $(LAYOUT_STAGES); do stage=$${pair%%:*}; \
+	  step layout_$$stage $(MAKE) --no-print-directory layout_checks LAYOUT_DB=$(BUILD)/$${pair#*:}.odb LAYOUT_STAGE=$$stage THREADS=$(THREADS); \
 	done; \
 	step layout_final $(MAKE) --no-print-directory layout_checks LAYOUT_STAGE=final \
 	  LAYOUT_SPEF=$(BUILD)/final/$(TOP).spef THREADS=$(THREADS); \

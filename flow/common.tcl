@@ -184,6 +184,17 @@ proc check_supplies {mode} {
   puts "check_supplies: every supply pin connected, grid clean"
 }
 
+# The point of the core nearest a port's pin, in um.
+proc port_location {port} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax]) / double($dbu)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax]) / double($dbu)}]
+  return [list $x $y]
+}
+
 # REPORTS
 
 proc report_stage_timing {label} {

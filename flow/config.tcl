@@ -78,7 +78,10 @@ set site_name asap7sc7p5t
 set memory_channel 5.0                  ;# um of soft blockage at each memory pin edge
 set memory_halo 1.08                    ;# um of hard keep-out round each memory
 set tap_distance 25                     ;# um between taps in a row, under the 30 um rule
-set core_size {}                        ;# {width height} in um once the outline is frozen
+# The outline is frozen at RTL freeze (the specification's Floorplan section),
+# so the core no longer follows the netlist. Empty, it is sized from the
+# utilization above.
+set core_size {208.98 102.33}           ;# {width height} in um
 
 # Memories are told apart by master and instance name. The sample and soft
 # memories holding entries 0 to 255 stand at the north corners.
@@ -133,6 +136,12 @@ set clock_wire_layer M5                 ;# the platform's clock wire default is 
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set memory_clock_pin clk
+# The cfg_clk root delay of the specification's Clock tree section, built by
+# the tree stage and topped up by the ECO.
+set config_clock_delay_cell BUFx4_ASAP7_75t_L
+set config_clock_lead 20                ;# ps by which cfg_clk follows clk at SS, at least
+set config_clock_lead_window 30         ;# ps above the lead, at most
+set config_clock_delay_limit 16
 
 # DETAILED ROUTING
 set route_end_iteration 64
@@ -150,6 +159,3 @@ foreach flavour {L SL} {
 # ECO
 set eco_setup_margin 5                  ;# ps
 set eco_hold_margin 5                   ;# ps
-set config_clock_delay_cell BUFx4_ASAP7_75t_L
-set config_clock_lead 20                ;# ps by which cfg_clk follows clk at SS
-set config_clock_delay_limit 16

@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/clock_report.tcl
 read_stage placed
 set_cell_rules
 read_constraints
@@ -105,6 +106,29 @@ read_constraints
 check_constraints cts
 estimate_parasitics -placement
 report_stage_timing cts_built
+
+# CONFIGURATION CLOCK LATENCY
+# In shift the tester clock drives both clock pins, and the cfg_clk tree,
+# a few buffers at its port, would reach its registers about 240 ps ahead
+# of the clk tree's. Delay buffers at the cfg_clk pin set its mean arrival
+# behind clk's by the lead that the specification's Clock tree section
+# derives. Its port budgets count from its own mean arrival, so the
+# functional mode does not see the delay.
+set clk_mean [mean_clock_arrival clk slow]
+set delays 0
+while {[mean_clock_arrival cfg_clk slow] < $clk_mean + $config_clock_lead} {
+  if {$delays >= $config_clock_delay_limit} {
+    flow_fail "cfg_clk still arrives [expr {$clk_mean - [mean_clock_arrival cfg_clk slow]}] ps ahead of clk after $delays delay buffers"
+  }
+  set net [[$block findBTerm cfg_clk] getNet]
+  insert_buffer -buffer_cell $config_clock_delay_cell -net [$net getName] \
+    -location [port_location cfg_clk] -buffer_name cfg_clk_delay -net_name cfg_clk_delayed
+  incr delays
+}
+detailed_placement
+estimate_parasitics -placement
+report_clock_lead cts_delayed $delays 1
+
 repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
@@ -122,6 +146,8 @@ foreach corner {slow fast} {
     [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
 }
 report_clock_skew -digits 1
+report_clock_lead cts $delays 1
+report_gated_branches cts
 set counts [cell_counts]
 puts [format "cells: %d, %d without buffers, %d SLVT (%.1f%%)" [dict get $counts cells] \
   [expr {[dict get $counts cells] - [dict get $counts buffers]}] [dict get $counts slvt] \

@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/clock_report.tcl
 read_stage routed
 set_cell_rules
 set ::clock_tree_built 1
@@ -17,26 +18,27 @@ report_stage_timing eco_start
 # REPAIR
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-proc port_location {port} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
-  set core [$block getCoreArea]
-  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax]) / double($dbu)}]
-  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax]) / double($dbu)}]
-  return [list $x $y]
-}
+# The routed block's cells, for the ECO route to tell which nets changed.
 set before {}
+set listing [open $build_dir/eco_before.tsv w]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend pins "[[$iterm getMTerm] getName]=[$net getName]"
+      }
+    }
+    puts $listing "[$inst getName]\t[[$inst getMaster] getName]\t[join $pins { }]"
   }
 }
-global_route -start_incremental
+close $listing
 
 # SCAN OUTPUT BUFFERS
-# Scan stitching leaves each chain's last flop driving its scan_out pin, and
-# sign-off wants a buffer at every port.
+# Scan stitching buffers every scan port. A port found without its own
+# buffer gets one here, and the count says so.
 set scan_buffers 0
 foreach port [get_ports scan_out*] {
   set name [get_full_name $port]
@@ -52,12 +54,8 @@ foreach port [get_ports scan_out*] {
 puts "eco: $scan_buffers scan outputs buffered"
 
 # CONFIGURATION CLOCK DELAY
-# In shift mode one tester clock drives both clock pins, so every path from
-# a cfg_clk register or from cfg_rst_n into a clk register sees the cfg_clk
-# tree's shorter insertion (74 against 310 ps at SS) as a hold miss. Delay
-# buffers at the cfg_clk pin bring its mean arrival just behind the clk
-# tree's. The functional mode keeps both clocks asynchronous, and its port
-# budgets count from each tree's own mean arrival.
+# The tree stage set the cfg_clk lead on placement estimates; on the
+# extraction it is topped up where it fell short, and checked.
 set clk_mean [mean_clock_arrival clk slow]
 set delays 0
 while {[mean_clock_arrival cfg_clk slow] < $clk_mean + $config_clock_lead} {
@@ -69,8 +67,9 @@ while {[mean_clock_arrival cfg_clk slow] < $clk_mean + $config_clock_lead} {
     -location [port_location cfg_clk] -buffer_name cfg_clk_delay -net_name cfg_clk_delayed
   incr delays
 }
-puts [format "eco: %d delay buffers on cfg_clk, mean arrival %.1f ps against %.1f ps on clk at SS" \
+puts [format "eco: %d delay buffers added on cfg_clk, mean arrival %.1f ps against %.1f ps on clk at SS" \
   $delays [mean_clock_arrival cfg_clk slow] $clk_mean]
+report_clock_lead eco $delays 0
 
 repair_design -max_utilization $max_utilization
 repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $max_utilization
@@ -88,7 +87,9 @@ foreach inst [$block getInsts] {
   }
   set name [$inst getName]
   if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
   } else {
     lappend changed $inst
   }
@@ -100,37 +101,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-# CHANGED NETS
-# A net on a new or resized cell loses its detailed wires, and the
-# incremental router gives it new guides.
-set touched {}
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-foreach net [dict values $touched] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco: [llength $changed] cells added or resized, [dict size $touched] nets rerouted"
-global_route -end_incremental -congestion_report_file $report_dir/eco.congestion.rpt
-estimate_parasitics -global_routing
+puts "eco: [llength $changed] cells added or resized in functional repair"
 report_stage_timing eco_repaired
-
-# DETAILED ROUTE
-detailed_route -output_drc $report_dir/eco.drc.rpt \
-  -droute_end_iter $route_end_iteration -drc_report_iter_step 10 -verbose 1
-set violations [detailed_route_num_drvs]
-puts "routing: $violations violations after the ECO route"
-check_antennas -report_file $report_dir/eco.antenna.rpt
-
-write_stage eco
-if {$violations > 0} {
-  flow_fail "$violations routing violations remain (see $report_dir/eco.drc.rpt)"
-}
+write_stage eco_repair

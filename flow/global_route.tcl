@@ -1,5 +1,5 @@
 source $::env(FLOW_DIR)/common.tcl
-read_stage cts
+read_stage cts_shift
 set_cell_rules
 set ::clock_tree_built 1
 read_constraints

@@ -217,6 +217,71 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 close $chain_file
 
+# SCAN PORT BUFFERS
+# The port buffers went in before global placement, when the scan ports
+# were still unconnected, so the stitched chains get theirs here: a buffer
+# beside each scan_in pin drives the chain's first element, and one beside
+# each scan_out pin is driven by the chain's end, which keeps the functional
+# loads of the last flop off the port's wire.
+proc buffer_port {bterm} {
+  global port_buffer
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $port_buffer]
+  set net [$bterm getNet]
+  regexp {^(\w+)\[(\d+)\]$} [$bterm getName] -> base index
+  set buffer [odb::dbInst_create $block $master ${base}_buffer_$index]
+  set new_net [odb::dbNet_create $block ${base}_buffered_$index]
+  if {[$bterm getIoType] eq "INPUT"} {
+    # The port keeps its net, which now feeds only the buffer.
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $new_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $new_net
+  } else {
+    $bterm disconnect
+    $bterm connect $new_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $new_net
+  }
+  lassign [port_location [$bterm getName]] x y
+  set dbu [$block getDbUnitsPerMicron]
+  $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $buffer setPlacementStatus PLACED
+}
+
+proc has_port_buffer {bterm} {
+  set net [$bterm getNet]
+  foreach iterm [$net getITerms] {
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      if {[$bterm getIoType] eq "INPUT" ? [$iterm isInputSignal] : [$iterm isOutputSignal]} {
+        return [expr {[llength [$net getITerms]] == 1}]
+      }
+    }
+  }
+  return 0
+}
+
+set port_buffers 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  foreach port [list "scan_in\[$chain\]" "scan_out\[$chain\]"] {
+    set bterm [$block findBTerm $port]
+    if {![has_port_buffer $bterm]} {
+      buffer_port $bterm
+      incr port_buffers
+    }
+  }
+}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  foreach port [list "scan_in\[$chain\]" "scan_out\[$chain\]"] {
+    if {![has_port_buffer [$block findBTerm $port]]} {
+      flow_fail "$port has no port buffer of its own"
+    }
+  }
+}
+puts "scan stitch: $port_buffers scan port buffers added"
+
 # TIE-OFF REMOVAL
 if {[llength [$tie_net getITerms]] != 1} {
   flow_fail "[expr {[llength [$tie_net getITerms]] - 1}] pins still on the scan tie-off"

@@ -87,6 +87,14 @@ set core_x0 [um [$core xMin]]
 set core_y0 [um [$core yMin]]
 set core_x1 [um [$core xMax]]
 set core_y1 [um [$core yMax]]
+# The outline frozen at RTL freeze (specification, Floorplan): a die of
+# 213.30 x 106.65 um and a core of 208.98 x 102.33 um, 2.16 um inside it.
+set frozen_ok [expr {abs($die_width - 213.30) < 0.001 && abs($die_height - 106.65) < 0.001 &&
+  abs($core_x0 - 2.16) < 0.001 && abs($core_y0 - 2.16) < 0.001 &&
+  abs($core_x1 - $core_x0 - 208.98) < 0.001 && abs($core_y1 - $core_y0 - 102.33) < 0.001 &&
+  [$die xMin] == 0 && [$die yMin] == 0}]
+verdict $frozen_ok outline/frozen [format "die %.3f x %.3f um, core %.3f x %.3f um at (%.3f, %.3f)" \
+  $die_width $die_height [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}] $core_x0 $core_y0]
 
 # MACROS
 set macros {}

@@ -62,7 +62,7 @@ set database [setting CHECK_LAYOUT_DB ""]
 set sites_file [setting CHECK_LAYOUT_SITES build/slice_sites.tsv]
 set stage [setting CHECK_LAYOUT_STAGE ""]
 set spef_file [setting CHECK_LAYOUT_SPEF ""]
-set stages {placed cts routed final}
+set stages {placed cts routed eco final}
 set setup_errors {}
 if {$database eq "" || ![file readable $database]} {
   lappend setup_errors "database '$database' is not readable"

@@ -95,3 +95,8 @@ min = 8.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 12
+
+# Outline frozen at RTL freeze: die 213.30 x 106.65 um at the 46% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 22749
