@@ -74,7 +74,7 @@ $(eval $(call stage,global_place,global_place,$(SDC_FILES),$(BUILD)/slice_place.
 $(eval $(call stage,scan_stitch,scan_stitch,$(SDC_FILES),$(BUILD)/global_place.odb,))
 $(eval $(call stage,place,placed,$(SDC_FILES),$(BUILD)/scan_stitch.odb,ROUTING PLACEMENT REPAIR))
 $(eval $(call stage,cts,cts,$(FLOW)/clock_report.tcl $(SDC_FILES),$(BUILD)/placed.odb,ROUTING PLACEMENT CLOCK TREE REPAIR))
-$(eval $(call stage,cts_shift,cts_shift,$(FLOW)/shift_hold.tcl $(SHIFT_SDC),$(BUILD)/cts.odb,REPAIR))
+$(eval $(call stage,cts_shift,cts_shift,$(FLOW)/shift_hold.tcl $(FLOW)/clock_report.tcl $(SHIFT_SDC),$(BUILD)/cts.odb,ROUTING CLOCK TREE REPAIR))
 $(eval $(call stage,global_route,global_route,$(SDC_FILES),$(BUILD)/cts_shift.odb,ROUTING CLOCK TREE REPAIR))
 $(eval $(call stage,route,routed,$(SDC_FILES),$(BUILD)/global_route.odb,ROUTING DETAILED ROUTING))
 
@@ -85,7 +85,7 @@ $(BUILD)/routed.spef: $(BUILD)/routed.odb $(FLOW)/extract.tcl
 	EXTRACT_STAGE=routed $(OPENROAD) $(FLOW)/extract.tcl > $(BUILD)/logs/extract_routed.log 2>&1 \
 	  || { grep -E 'FLOW ERROR|Error|ERROR' $(BUILD)/logs/extract_routed.log | tail -20; exit 1; }
 $(eval $(call stage,eco,eco_repair,$(FLOW)/clock_report.tcl $(SDC_FILES),$(BUILD)/routed.odb $(BUILD)/routed.spef,ROUTING CLOCK TREE REPAIR ECO))
-$(eval $(call stage,eco_shift,eco_shift,$(FLOW)/shift_hold.tcl $(SHIFT_SDC),$(BUILD)/eco_repair.odb,REPAIR))
+$(eval $(call stage,eco_shift,eco_shift,$(FLOW)/shift_hold.tcl $(FLOW)/clock_report.tcl $(SHIFT_SDC),$(BUILD)/eco_repair.odb,ROUTING CLOCK TREE REPAIR))
 $(eval $(call stage,eco_route,eco,$(SDC_FILES),$(BUILD)/eco_shift.odb,ROUTING DETAILED ROUTING))
 eco: $(BUILD)/eco.odb
 
@@ -123,12 +123,6 @@ $(FINAL).gds: $(FINAL).odb
 	@mv $(FINAL).part.gds $@
 	@grep -E 'WARNING|ERROR' $(BUILD)/logs/stream.log | sort | uniq -c | head -20
 
-# TIMING VIEWS
-views: $(FINAL)_slow.lib $(FINAL)_fast.lib
-$(FINAL)_%.lib: $(FINAL).odb $(FLOW)/timing_view.tcl
-	VIEW_CORNER=$* $(OPENROAD) $(FLOW)/timing_view.tcl > $(BUILD)/logs/timing_view_$*.log 2>&1 \
-	  || { grep -E 'FLOW ERROR|Error|ERROR' $(BUILD)/logs/timing_view_$*.log | tail -20; exit 1; }
-
 # LAYOUT PICTURE
 IMAGE_STAGE ?= placed
 image:
@@ -144,3 +138,4 @@ include ir.mk
 include layout.mk
 include gatesim.mk
 include signoff.mk
+include handoff.mk

@@ -13,8 +13,10 @@ LAYOUT_STAGES := placed:placed cts:cts_shift routed:routed eco:eco
 signoff: final
 	@$(MAKE) --no-print-directory own_checks signoff_run
 
+# A whole run records its figures in runs/signoff.csv.
+SIGNOFF_FLAGS ?= --record
 signoff_run:
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR) -j $(SIGNOFF_JOBS)
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 own_checks:
 	@mkdir -p $(BUILD)/logs

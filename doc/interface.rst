@@ -144,7 +144,7 @@ clock.
    * - ``scan_in``
      - 16
      - in
-     - ``clk``
+     - ``clk``, ``scan_in[2]`` on ``cfg_clk`` in shift
      - scan chain inputs
    * - ``scan_out``
      - 16

@@ -40,6 +40,15 @@ Main figures
      - four ``fakeram_256x64``, 512 entries
    * - corners
      - SS 0.63 V 100 C for setup, FF for hold, 5% OCV
+   * - size
+     - about 49,000 cells at ``CHANNELS`` = 4, ceiling 98,000
+   * - outline
+     - die 213.30 x 106.65 um (22,748 um2), frozen at RTL freeze
+
+The size target is the design's own cell count, reported by the flow at each
+stage. The sign-off limits carry a ceiling of 98,000 cells, twice the
+estimate, because synthesis settings alone can move the count by half. The
+ceiling guards against a runaway netlist and is not the size target.
 
 Datapath
 --------
@@ -295,6 +304,12 @@ with 5 fF.
    * - test
      - south, beside configuration
      - 2.0 ns of the 10 ns shift clock
+   * - scan ports in ``func``
+     - south, beside configuration
+     - 450 ps of ``clk``
+   * - resets
+     - west (``rst_n``), south (``cfg_rst_n``)
+     - one ``clk`` period from the pin to every first synchronizer stage
 
 The block is implemented as one flat level with no hardened partition, so
 its own timing at sign-off is also its flat timing. No separate flat timing
@@ -337,19 +352,71 @@ Power
 
 The grid uses M1 and M2 rails, M5 and M6 straps with a macro grid over each
 memory reaching its M4 pins, M7 straps, and an M8 and M9 mesh that carries
-power only. Signals route on M1 to M7. For IR analysis each rail is fed from
-bumps 50 um apart, each a 16 um pad feeding the M9 straps beneath it at
-several points, with 3.0 mW added for each capture memory and 1.5 mW for the
-model store. The limit is 3% per rail at the SS corner.
+power only. Signals route on M2 to M7, and M1 holds the cell pins and rails.
+For IR analysis each rail is fed from bumps 50 um apart, each a 16 um pad
+feeding the M9 straps beneath it at several points, with 3.0 mW added for each
+capture memory and 1.5 mW for the model store. The limit is 3% per rail at the
+SS corner.
 
 Clock tree
 ----------
 
-``clk`` has one tree rooted near the core centre and fed from the west pin.
-The memory clock pins join the register tree after it is built, rather than
-a separate macro tree. LVT is the base flavour for flops and clock buffers,
-and SLVT is used only where repair needs it, within 35% of all cells.
-``cfg_clk`` has a small local tree at the configuration port.
+``clk`` has one register tree, fed from the west pin to a root near the core
+centre. The memory clock pins join the leaves of the register tree after it
+is built, rather than a separate macro tree, and never a leaf behind a clock
+gate. LVT is the base flavour for flops and clock buffers, and SLVT is used
+only where repair needs it, within 35% of all cells. ``cfg_clk`` has a small
+local tree at the configuration port.
+
+The tree builder takes the 16 clock gates for macro sinks. They get a gate
+tree of their own from the ``clk`` pin, balanced against the register tree
+by delay buffers, and each gate then has a small tree for its registers. We
+keep that structure, for these reasons.
+
+- The gate tree and the register tree share only the pin, so a path from a
+  gated register to an ungated one carries the 5% derate over both insertion
+  delays, about 27 ps at SS on the worst setup path of run 008. That path
+  launches from the ``l2_shift`` branch, whose registers arrive 7.5 ps after
+  the mean, and is captured 18 ps before it.
+- The balancing leaves the gated branches between 22 ps early and 5 ps late
+  at the tree stage, and between 18 ps early and 8 ps late after routing.
+  The large branches (``l2_weight``, ``l1_table``, ``l1_weight``, shadow word
+  0) come out early, which helps setup from the parameter registers into the
+  datapath and costs hold buffers only.
+- Moving the gates onto the register tree was tried twice (on the nets of
+  the register tree whose arrival matches each gate's target, directly and
+  through a feed buffer of its own). Both left branches up to 35 ps late or
+  41 ps early, because the tree's levels are about 30 ps apart and the
+  gates' wires load the nets they join. The builder's own level balancing
+  changed nothing.
+
+The clock tree stage reports every gated branch's mean arrival against the
+mean of all ``clk`` registers at SS, and the ECO reads it again on the
+extraction.
+
+In ``shift`` the tester drives one clock into both pins, so every path
+between a ``cfg_clk`` register and a ``clk`` register becomes a
+same-clock path with a hold check. These are the functional crossings (48
+capture registers in ``clk`` and 34 launch registers, all beside the
+configuration logic), ``cfg_rst_n`` through the reset bypass, and
+``scan_in[2]`` into the configuration chain. Without a delay the ``cfg_clk``
+tree reaches its registers about 220 ps before the ``clk`` registers at SS.
+
+With the ``cfg_clk`` registers arriving at ``a_cfg`` and the crossing
+registers of ``clk`` at ``a_clk``, a crossing path from ``cfg_clk`` has a hold
+slack of ``(a_cfg - a_clk) + d - h - u``, and one into ``cfg_clk`` has
+``(a_clk - a_cfg) + d - h - u``, with ``d`` the shortest data delay (a
+clock-to-output and a wire, about 50 ps at SS and 25 ps at FF), ``h`` the hold
+time and ``u`` the 10 ps hold uncertainty. The two directions are about equal
+in number, so the best point is ``a_cfg = a_clk``, where both have
+``d - h - u`` to spare. The clock tree stage therefore inserts delay buffers
+(``BUFx4``) at the ``cfg_clk`` pin until the mean ``cfg_clk`` arrival lies
+within half a buffer of the crossing registers' mean at SS, and fails the
+stage if the two lie more than 15 ps apart at SS or FF. The 15 ps keeps half
+of ``d - h - u`` at FF. Hold repair in ``shift`` then mends the individual
+paths, after the tree and again in the ECO. In ``func`` the two clocks are
+asynchronous and their port budgets count from each one's own mean arrival,
+so the delay is not seen there.
 
 RTL freeze
 ----------

@@ -139,8 +139,7 @@ set memory_clock_pin clk
 # The cfg_clk root delay of the specification's Clock tree section, built by
 # the tree stage and topped up by the ECO.
 set config_clock_delay_cell BUFx4_ASAP7_75t_L
-set config_clock_lead 20                ;# ps by which cfg_clk follows clk at SS, at least
-set config_clock_lead_window 30         ;# ps above the lead, at most
+set config_clock_window 15              ;# ps, cfg_clk mean from the crossing registers' at SS and FF
 set config_clock_delay_limit 16
 
 # DETAILED ROUTING

@@ -41,18 +41,11 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 set_placement_padding -global -left $place_pad_detail -right $place_pad_detail
 detailed_placement
 
-set root [$block findInst clkbuf_0_clk]
-if {$root eq "NULL"} {
-  flow_fail "the clk tree has no root buffer clkbuf_0_clk"
-}
-lassign [$root getLocation] root_x root_y
-puts [format "clock: clk root at (%.1f, %.1f) um, core centre at (%.1f, %.1f) um" \
-  [expr {double($root_x) / $dbu}] [expr {double($root_y) / $dbu}] \
-  [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu}] [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]]
 
 # MEMORY LEAVES
-# A leaf is a buffer-driven net with register clock pins. Leaves of the
-# cfg_clk tree are told apart by the sinks recorded above.
+# A leaf is a buffer-driven net with register clock pins behind no clock
+# gate. Leaves of the cfg_clk tree are told apart by the sinks recorded
+# above.
 proc clock_leaves {config_sinks} {
   set leaves {}
   foreach net [[ord::get_db_block] getNets] {
@@ -69,7 +62,8 @@ proc clock_leaves {config_sinks} {
         incr flops
       }
     }
-    if {!$config && $flops > 0 && $driver ne "NULL" && [string match BUF* [[$driver getMaster] getName]]} {
+    if {!$config && $flops > 0 && $driver ne "NULL" && [string match BUF* [[$driver getMaster] getName]] &&
+        [clock_gate_of $net] eq "ungated"} {
       lappend leaves [list $net $driver]
     }
   }
@@ -98,6 +92,48 @@ foreach iterm $memory_clocks {
     [$best getName] [expr {double($best_distance) / $dbu}]]
 }
 
+# ROOT
+# The builder gives the clock gates a tree of their own from the clk pin,
+# beside the register tree (see the Clock tree section of the
+# specification), so the register tree's root is the one checked here.
+set root [$block findInst clkbuf_0_clk_regs]
+if {$root eq "NULL"} {
+  flow_fail "the clk register tree has no root buffer clkbuf_0_clk_regs"
+}
+lassign [$root getLocation] root_x root_y
+puts [format "clock: register tree root at (%.1f, %.1f) um, core centre at (%.1f, %.1f) um" \
+  [expr {double($root_x) / $dbu}] [expr {double($root_y) / $dbu}] \
+  [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu}] [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]]
+
+# TREE CELLS
+# Every cell that drives a clock net is fixed where the tree put it, so that
+# later legalizations move data cells only. The cfg_clk delay buffers join
+# them once placed.
+proc fix_clock_cells {} {
+  set fixed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    if {[string match cfg_clk_delay* [$inst getName]]} {
+      $inst setPlacementStatus FIRM
+      incr fixed
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        $inst setPlacementStatus FIRM
+        incr fixed
+        break
+      }
+    }
+  }
+  return $fixed
+}
+puts "clock: [fix_clock_cells] clock tree cells fixed in place"
+
 # REPAIR AFTER THE TREE
 # The port budgets count from the mean clock arrival, so the constraints are
 # read again with the tree in place.
@@ -109,25 +145,17 @@ report_stage_timing cts_built
 
 # CONFIGURATION CLOCK LATENCY
 # In shift the tester clock drives both clock pins, and the cfg_clk tree,
-# a few buffers at its port, would reach its registers about 240 ps ahead
-# of the clk tree's. Delay buffers at the cfg_clk pin set its mean arrival
-# behind clk's by the lead that the specification's Clock tree section
-# derives. Its port budgets count from its own mean arrival, so the
-# functional mode does not see the delay.
-set clk_mean [mean_clock_arrival clk slow]
-set delays 0
-while {[mean_clock_arrival cfg_clk slow] < $clk_mean + $config_clock_lead} {
-  if {$delays >= $config_clock_delay_limit} {
-    flow_fail "cfg_clk still arrives [expr {$clk_mean - [mean_clock_arrival cfg_clk slow]}] ps ahead of clk after $delays delay buffers"
-  }
-  set net [[$block findBTerm cfg_clk] getNet]
-  insert_buffer -buffer_cell $config_clock_delay_cell -net [$net getName] \
-    -location [port_location cfg_clk] -buffer_name cfg_clk_delay -net_name cfg_clk_delayed
-  incr delays
-}
+# a few buffers at its port, would reach its registers about 220 ps ahead
+# of the clk registers that it exchanges data with. Delay buffers at the
+# cfg_clk pin bring its mean arrival to theirs, as the specification's
+# Clock tree section derives. Its port budgets count from its own mean
+# arrival, so the functional mode does not see the delay.
+set crossing_pins [crossing_clock_pins]
+set delays [delay_config_clock $crossing_pins]
 detailed_placement
 estimate_parasitics -placement
-report_clock_lead cts_delayed $delays 1
+report_clock_lead cts_delayed $crossing_pins $delays 1
+puts "clock: [fix_clock_cells] more clock cells fixed in place"
 
 repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
 unset_case_analysis [get_ports scan_en]
@@ -146,7 +174,7 @@ foreach corner {slow fast} {
     [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
 }
 report_clock_skew -digits 1
-report_clock_lead cts $delays 1
+report_clock_lead cts $crossing_pins $delays 1
 report_gated_branches cts
 set counts [cell_counts]
 puts [format "cells: %d, %d without buffers, %d SLVT (%.1f%%)" [dict get $counts cells] \

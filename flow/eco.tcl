@@ -56,20 +56,9 @@ puts "eco: $scan_buffers scan outputs buffered"
 # CONFIGURATION CLOCK DELAY
 # The tree stage set the cfg_clk lead on placement estimates; on the
 # extraction it is topped up where it fell short, and checked.
-set clk_mean [mean_clock_arrival clk slow]
-set delays 0
-while {[mean_clock_arrival cfg_clk slow] < $clk_mean + $config_clock_lead} {
-  if {$delays >= $config_clock_delay_limit} {
-    flow_fail "cfg_clk still arrives [expr {$clk_mean - [mean_clock_arrival cfg_clk slow]}] ps ahead of clk after $delays delay buffers"
-  }
-  set net [[$block findBTerm cfg_clk] getNet]
-  insert_buffer -buffer_cell $config_clock_delay_cell -net [$net getName] \
-    -location [port_location cfg_clk] -buffer_name cfg_clk_delay -net_name cfg_clk_delayed
-  incr delays
-}
-puts [format "eco: %d delay buffers added on cfg_clk, mean arrival %.1f ps against %.1f ps on clk at SS" \
-  $delays [mean_clock_arrival cfg_clk slow] $clk_mean]
-report_clock_lead eco $delays 0
+set crossing_pins [crossing_clock_pins]
+set delays [delay_config_clock $crossing_pins]
+report_clock_lead eco $crossing_pins $delays 0
 
 repair_design -max_utilization $max_utilization
 repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $max_utilization

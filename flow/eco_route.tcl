@@ -65,8 +65,6 @@ foreach net [dict values $touched] {
 }
 puts "eco: [llength $changed] cells added or resized since routing, [dict size $touched] nets rerouted"
 global_route -end_incremental -congestion_report_file $report_dir/eco.congestion.rpt
-estimate_parasitics -global_routing
-report_stage_timing eco_global_route
 
 # DETAILED ROUTE
 detailed_route -output_drc $report_dir/eco.drc.rpt \

@@ -2,12 +2,14 @@
 # one set of constraints. The caller sets shift_in and shift_out (stages)
 # and shift_spef (an extraction, or empty for placement estimates).
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/clock_report.tcl
 read_stage $shift_in
 set_cell_rules
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_wire_rc -clock -layer $clock_wire_layer
 set ::clock_tree_built 1
 set ::env(SDC_FILES) $::env(SHIFT_SDC)
 read_constraints
-check_constraints $shift_out
 if {$shift_spef eq ""} {
   estimate_parasitics -placement
 } else {
@@ -28,6 +30,20 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
   }
 }
+# With scan_en held at 1, OpenSTA passes no clock edge through an ICG cell,
+# so the registers behind the clock gates would go untimed. It is freed
+# for the repair, which then sees both the scan and the data pins.
+# The constraint check is the functional stages' own: here it would list the
+# gated registers while scan_en is held, and every SE pin once it is free.
+unset_case_analysis [get_ports scan_en]
+report_stage_timing ${shift_out}_free
+
+# CONFIGURATION CLOCK DELAY
+# Each delay buffer at the cfg_clk pin raises the hold slack of every path
+# from cfg_clk into clk by its delay and lowers the slack the other way by
+# as much. The chain is lengthened or shortened while the summed shortfall
+# of both directions falls, and repair takes the rest.
+tune_config_delay $hold_margin
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
 set changed 0
 foreach inst [$block getInsts] {

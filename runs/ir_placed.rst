@@ -328,3 +328,43 @@ Open
   ``flow/power_sources.tcl`` writes a different set (VDD at 25 + 50i um,
   three points along each strap), which reads 3.86% on VSS here. One of
   the two patterns should be kept.
+
+Against sign-off
+----------------
+
+The sign-off power check of run 008 read 54.3 mW at SS on the routed block,
+against the 85.6 mW of this estimate. Both add the specification's memory
+figures (13.5 mW in all) to the memories' Liberty power, since the sign-off
+``macro_mw`` entries are added to each instance, so the memories are counted
+alike (29.0 mW in sign-off, 15.5 + 13.5 mW here). The gap is in the logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - this estimate (mW)
+     - sign-off, run 008 (mW)
+   * - combinational
+     - 47.60
+     - 13.82
+   * - sequential
+     - 8.97
+     - 6.64
+   * - clock
+     - 0.01 (no tree yet)
+     - 4.78
+   * - memories
+     - 29.03
+     - 29.02
+
+Sign-off annotates every pin (191,639) from its own gate-level simulation of
+the workload. This estimate annotates the registers and ports only, and
+OpenSTA propagates the rest under an independence assumption, which over
+the adder and XOR trees of the datapath gives about 3.4 times the simulated
+combinational power. The drop scales with it, so the 3.28% here stood
+against 1.77% at sign-off.
+
+We retire the estimate as a figure. ``make ir`` stays as a design-time tool
+for sizing the grid and for the bump feed points that the sign-off
+configuration takes, and its drop is read as an upper bound. Every IR figure
+in the documents is the sign-off figure of a named run.

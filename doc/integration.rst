@@ -1,0 +1,634 @@
+Nobeoka-EQ integration notes
+============================
+
+Nobeoka-EQ (``nobeoka_eq``) goes into the chip as a hard block. The chip
+carries 48 of them, six to each 53.125 GBd lane, and each one handles eight
+symbols in every cycle of its 1.1068 GHz clock. The block is one flat ASAP7
+layout with five memory macros. Its signals are routed on M2 to M7, under a
+mesh on M8 and M9 that carries power only.
+
+Figures marked run 008 come from the final database of that run (commit
+cf2453c, built with ``FINAL_SOURCE=eco``) and from its whole sign-off run.
+The other figures are requirements of the specification or settings of the
+flow. The block is not signed off yet, and the misses that are still open
+are listed at the end.
+
+Outline
+-------
+
+The outline has been fixed since RTL freeze. The origin is the lower-left
+corner of the die, and every coordinate in these notes is in um from it, as
+in the DEF and the LEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - die
+     - 213.30 x 106.65 um (22,748 um2), from (0, 0) to (213.30, 106.65)
+   * - core
+     - 208.98 x 102.33 um, from (2.16, 2.16) to (211.14, 104.49)
+   * - margin
+     - 2.16 um between die and core on every side
+   * - rows
+     - 0.270 um high on the 0.054 um ``asap7sc7p5t`` site
+   * - utilization
+     - 49.7% after routing, memories counted (run 008)
+
+The memories stand where the specification's Floorplan section puts them.
+The chip needs their positions for two reasons. They hold the points of
+worst supply drop, and they are empty cells in the GDS (see Views).
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - master
+     - lower-left corner (um)
+     - orientation
+   * - ``u_capture.g_bank[0].u_sample_mem.u_ram``
+     - ``fakeram_256x64``
+     - (2.160, 62.448)
+     - mirrored (FN)
+   * - ``u_capture.g_bank[1].u_sample_mem.u_ram``
+     - ``fakeram_256x64``
+     - (2.160, 2.160)
+     - mirrored (FN)
+   * - ``u_capture.g_bank[0].u_soft_mem.u_ram``
+     - ``fakeram_256x64``
+     - (194.400, 62.448)
+     - N
+   * - ``u_capture.g_bank[1].u_soft_mem.u_ram``
+     - ``fakeram_256x64``
+     - (194.400, 2.160)
+     - N
+   * - ``u_model_store.u_store.u_ram``
+     - ``fakeram7_128x64``
+     - (25.002, 2.160)
+     - mirrored (FN)
+
+Pins
+----
+
+Every signal pin is a rectangle on the die edge, 0.5 um deep and as wide as
+the minimum width of its layer (0.024 um on M4 and M5, 0.032 um on M6 and
+M7). West and east pins are on M4 and M6, north and south pins on M5 and M7,
+and pins on one layer are at least two tracks apart. The table gives the
+pins of the DEF of run 008, which the LEF of that run repeats. The span is
+in y on the west and east edges and in x on the north and south edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - edge
+     - layers (pins)
+     - span (um)
+   * - samples
+     - ``smp_valid``, ``smp_data[107:0]``
+     - west
+     - M4 (66), M6 (43)
+     - 45.264 to 61.356
+   * - controls
+     - ``ctl_commit``, ``ctl_capture``
+     - west
+     - M6 (1), M4 (1)
+     - 53.196 to 53.520
+   * - core clock and reset
+     - ``clk``, ``rst_n``
+     - west
+     - M4 (1), M6 (1)
+     - 53.200 to 53.436
+   * - decisions
+     - ``dec_valid``, ``dec_symbol[15:0]``, ``dec_soft[63:0]``
+     - east
+     - M4 (48), M6 (33)
+     - 45.264 to 61.328
+   * - feedthrough in
+     - ``ft_in_valid``, ``ft_in_data[255:0]``
+     - north
+     - M5 (257)
+     - 59.052 to 189.132
+   * - feedthrough out
+     - ``ft_out_valid``, ``ft_out_data[255:0]``
+     - south
+     - M5 (257)
+     - 59.052 to 189.132
+   * - configuration
+     - ``cfg_clk``, ``cfg_rst_n``, ``cfg_req``, ``cfg_write``,
+       ``cfg_ack``, ``cfg_addr[11:0]``, ``cfg_wdata[31:0]``,
+       ``cfg_rdata[31:0]``
+     - south
+     - M5 (47), M7 (34)
+     - 46.736 to 53.776
+   * - test
+     - ``test_mode``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - south
+     - M5 (19), M7 (15)
+     - 53.820 to 56.796
+   * - supply
+     - ``VDD``, ``VSS``
+     - top face
+     - M9 (41 VDD, 42 VSS straps)
+     - x = 4.16 to 209.16, full core height
+
+The order of the pins along each edge is fixed by ``flow/pins.tcl``.
+
+- West, from north to south: ``smp_valid``, ``smp_data[0]`` to
+  ``smp_data[53]``, ``ctl_commit``, ``clk``, ``rst_n``, ``ctl_capture``, then
+  ``smp_data[54]`` to ``smp_data[107]``. Every west pin lies in the gap
+  between the two sample memories (y = 44.16 to 62.45), so none stands in
+  front of a memory.
+- East, from north to south: ``dec_symbol[0]`` to ``dec_symbol[15]``,
+  ``dec_valid``, then ``dec_soft[0]`` to ``dec_soft[63]``.
+- South, from west to east: the configuration port in the order of the
+  table, each bus from bit 0 up, then ``test_mode``, ``scan_en``,
+  ``scan_in[0]`` to ``scan_in[15]`` and ``scan_out[0]`` to ``scan_out[15]``.
+  Neighbouring pins alternate between M5 and M7. The configuration port
+  starts just east of the model store's pin channel.
+- North and south: ``ft_in_valid`` and ``ft_out_valid`` at x = 59.052, then
+  bit 0 to bit 255 from west to east. Bit k leaves on the south edge at
+  exactly the x where it enters on the north edge (all 257 bits in run 008).
+  Blocks stacked north to south in the same orientation and aligned in x
+  therefore connect by straight M5 wires.
+
+The pins that the chip must treat individually stand at these positions
+(run 008).
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - edge
+     - layer
+     - position (um)
+   * - ``clk``
+     - west
+     - M4
+     - y = 53.436
+   * - ``rst_n``
+     - west
+     - M6
+     - y = 53.200
+   * - ``ctl_commit``
+     - west
+     - M6
+     - y = 53.520
+   * - ``ctl_capture``
+     - west
+     - M4
+     - y = 53.196
+   * - ``cfg_clk``
+     - south
+     - M7
+     - x = 46.736
+   * - ``cfg_rst_n``
+     - south
+     - M5
+     - x = 46.764
+   * - ``test_mode``
+     - south
+     - M5
+     - x = 53.820
+   * - ``scan_en``
+     - south
+     - M5
+     - x = 53.964
+
+The closest pin pitch in run 008 is 0.144 um (M5, south edge), and 0.240 um
+or more on the west and east edges.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``clk``
+     - ``cfg_clk``
+     - relation
+   * - ``func``
+     - 903.5 ps (1.1068 GHz)
+     - 4 ns (250 MHz)
+     - asynchronous
+   * - ``shift``
+     - 10 ns, tester clock
+     - 10 ns, the same tester clock
+     - one clock, in phase at the pins
+
+The block is signed off with a setup uncertainty of 27 ps on ``clk`` and
+120 ps on ``cfg_clk``, and a hold uncertainty of 10 ps on both. The jitter
+of the chip's clocks must fit within these figures.
+
+In ``func`` the two clocks are asynchronous. Every path between them inside
+the block ends in a two-stage synchronizer or carries data that the
+configuration handshake holds stable, so the chip needs no phase relation
+between the two pins. There are no generated or divided clocks.
+
+``clk`` enters at the west pin and drives one tree rooted near the core
+centre. ``cfg_clk`` enters at the south pin and drives a small tree at the
+configuration port. The port budgets below count from the mean clock arrival
+at the port registers, not from the pin. For ``clk`` that arrival was 271.0
+ps at SS, 201.2 ps at TT and 162.6 ps at FF, counted from the clock edge at
+the input of the modelled port driver, with every port register within 24.8
+ps of the mean at SS (run 008). The chip's clock must therefore reach the
+``clk`` pin earlier, by about this insertion delay, than it reaches the chip
+registers that exchange data with the block. The Liberty views carry the
+insertion delay in their arcs.
+
+In ``shift`` the tester clock drives both pins in phase. Paths between the
+two domains are then timed like any other, and the scan chains cross from
+one domain to the other through a lockup latch. For hold on the paths from
+``cfg_clk`` registers and from ``cfg_rst_n`` into ``clk`` registers, the
+block needs the mean arrival of ``cfg_clk`` at its registers to follow that
+of ``clk`` by a lead. The clock tree stage inserts delay buffers at the
+``cfg_clk`` pin to set it (the measured lead is in the Targets table of the
+README). The chip must drive both pins from one tester clock with matched
+board and chip delay, because any difference between the two pins adds to
+the lead or takes from it one for one. In ``func`` the delay buffers only
+lengthen the ``cfg_clk`` insertion delay. The configuration budgets count
+from that clock's own mean arrival, and the Liberty views include it.
+
+Port budgets
+------------
+
+The budgets are those of the specification's Modes and constraints section,
+as the timing constraints set them. A delay outside the block counts from
+the mean clock arrival at the port registers, every minimum delay is 0, and
+the inside budget is the period less the outside delay and the setup
+uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ports
+     - clock
+     - outside (ps)
+     - inside (ps)
+   * - ``func``
+     - ``smp_valid``, ``smp_data`` in
+     - ``clk``
+     - 360
+     - 516.5
+   * - ``func``
+     - ``ctl_commit``, ``ctl_capture`` in
+     - ``clk``
+     - 500
+     - 376.5
+   * - ``func``
+     - ``ft_in_valid``, ``ft_in_data`` in
+     - ``clk``
+     - 450
+     - 426.5
+   * - ``func``
+     - ``dec_valid``, ``dec_symbol``, ``dec_soft`` out
+     - ``clk``
+     - 400
+     - 476.5
+   * - ``func``
+     - ``ft_out_valid``, ``ft_out_data`` out
+     - ``clk``
+     - 450
+     - 426.5
+   * - ``func``
+     - ``scan_in`` in, ``scan_out`` out (no functional path)
+     - ``clk``
+     - 450
+     - 426.5
+   * - ``func``
+     - ``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata`` in,
+       ``cfg_ack``, ``cfg_rdata`` out
+     - ``cfg_clk``
+     - 1600
+     - 2280
+   * - ``shift``
+     - ``rst_n``, ``smp_*``, ``ctl_*``, ``ft_in_*``, ``scan_in`` except
+       bit 2 in, ``dec_*``, ``ft_out_*``, ``scan_out`` out
+     - ``clk``
+     - 2000
+     - 7973
+   * - ``shift``
+     - ``cfg_rst_n``, ``cfg_req``, ``cfg_write``, ``cfg_addr``,
+       ``cfg_wdata``, ``scan_in[2]`` in, ``cfg_ack``, ``cfg_rdata`` out
+     - ``cfg_clk``
+     - 2000
+     - 7880
+
+The budgets assume that every input, the clock pins included, is driven by
+``BUFx4_ASAP7_75t_R`` and that every output drives 5 fF. The Liberty views
+give the arcs for any other drive and load. Every signal port has a port
+buffer except ``scan_in[2]`` (run 008, see Open items). As the interface
+note states, every output changes only after a rising edge of its clock.
+
+The minimum delay of 0 means that an input may not change before the mean
+clock arrival at the port registers. The input hold margin is small
+(+2.6 ps at FF in run 008, from ``smp_data[22]``), so the chip must not
+clock its launching registers ahead of the block's port registers by more
+than its own shortest clock-to-pin delay.
+
+The reset pins are asynchronous in ``func``. The block bounds its own path
+from each reset pin to the first synchronizer stages to 903.5 ps. The chip
+needs no timing on them beyond holding them low for 8 cycles (see Resets).
+In ``shift`` the resets bypass their synchronizers and are ordinary inputs
+with the 2000 ps budget. ``test_mode`` and ``scan_en`` are static in both
+modes and have no budget. Scan capture is therefore not timed at speed, and
+the test program must run its capture cycles at the 10 ns shift period and
+change ``scan_en`` while the scan clock is stopped.
+
+Where two blocks abut north to south, ``ft_out`` of the upper one feeds
+``ft_in`` of the lower one directly. Each side may use its whole inside
+budget of 426.5 ps, so the path between them has 903.5 - 2 x 426.5 - 27 =
+23.5 ps for the wire and for the amount by which the lower block's clock
+arrives ahead of the upper block's. In run 008 the feedthrough outputs had
++29.4 ps of setup slack at SS beyond their budget, which adds to that margin.
+For hold, the upper block's outputs change no sooner than 10 ps after its
+own clock arrival. The lower block's clock may therefore lag the upper
+block's by at most 10 ps plus the output hold slack (+36.4 ps at FF on the
+worst output in run 008).
+
+Resets
+------
+
+Each reset pin is asynchronous and acts through a two-stage synchronizer in
+its own clock domain. The interface note (Resets) gives the behaviour at the
+ports, and the chip must follow this sequence.
+
+1. Start both clocks, and hold ``test_mode``, ``scan_en`` and ``cfg_req``
+   low.
+2. Pull ``rst_n`` and ``cfg_rst_n`` low for at least 8 cycles of their own
+   clocks (7.2 ns of ``clk``, 32 ns of ``cfg_clk``). ``clk`` must run during
+   a configuration reset as well, because the core side of the handshake is
+   reset through a synchronizer in the ``clk`` domain.
+3. Release the resets in either order. A reset released between two rising
+   edges takes effect at the second rising edge after the release, and the
+   block accepts transfers from the third edge on. A configuration access
+   made while the core is still in reset is held and made exactly once
+   after it.
+4. Until a model set is committed, the active model is the zero model. Every
+   soft value is then 0 and every decision is level 3 (``10``).
+5. Firmware writes the model sets into the store, starts a load by writing
+   ``LOAD``, waits for ``SHADOW_COMPLETE`` with ``LOAD_BUSY`` clear in
+   ``STATUS``, and then the chip commits through ``ctl_commit``. The store
+   keeps its contents through both resets, but nothing initializes it at
+   power-up.
+
+.. list-table::
+   :header-rows: 1
+
+   * - condition
+     - effect
+   * - ``rst_n`` low alone
+     - ``dec_valid`` and ``ft_out_valid`` are 0, and no sample word, commit,
+       trigger or feedthrough word is accepted. The active model becomes the
+       zero model. The load, the capture unit, the shadow-complete bit, the
+       staging register and the sticky flags are cleared, and
+       ``CORE_RESET`` is set. The model store and capture memory keep their
+       contents, and the feedthrough data keeps passing. ``dec_symbol`` and
+       ``dec_soft`` are not specified in reset and for 8 cycles after it,
+       and ``ft_out_valid`` stays 0 for 2 cycles after it.
+   * - ``cfg_rst_n`` low alone
+     - ``cfg_ack`` and ``cfg_rdata`` are 0 and no request is accepted. A
+       held access is cancelled, and one already issued to a memory or
+       register finishes without an acknowledge. The datapath, model, load,
+       capture and status are not affected. The host keeps ``cfg_req`` low
+       throughout.
+   * - ``test_mode`` = 1
+     - Both synchronizers are bypassed, so the resets act directly from
+       their pins and the tester controls them. This is for test only. In
+       functional operation ``test_mode`` is tied to 0.
+
+Latency and slice alignment
+---------------------------
+
+A word sampled by the port registers at edge n has its decisions launched
+on ``dec_*`` at edge n + 8, so the latency from sample to decision is 8
+cycles. It is the same for every word and every slice, and ``dec_valid``
+at edge n + 8 equals ``smp_valid`` sampled at edge n. The bench measured 8
+on every word (run 008). The feedthrough has exactly two register stages,
+so ``ft_out_*`` launched at edge n + 1 equals ``ft_in_*`` sampled at
+edge n.
+
+Samples 5 to 12 of a word are the slice's eight symbols, and samples 0 to 4
+and 13 to 17 are the five symbols on either side, which belong to the
+neighbouring slices. For the first and the last slice of a lane these lie in
+the previous and the next cycle of the lane, so the chip must hold one cycle
+of the lane to form them.
+
+The six slices of a lane switch to a new model set on the same word only if
+each of them takes ``ctl_commit`` on the same edge. The chip must guarantee
+the following.
+
+- All six slices run on one ``clk`` from one tree, so that edge n is the
+  same edge in all of them.
+- ``ctl_commit`` is launched on one ``clk`` edge and reaches every slice
+  between 0 and 500 ps after the mean arrival of that edge at the slice's
+  port registers. Every slice then samples it at the following edge,
+  edge n. The spread of the six clock arrivals and of the six wires must
+  fit in that window.
+- Every slice is ready. A slice accepts the commit only when its shadow set
+  is complete, no load is running and the core is out of reset. Otherwise
+  it keeps its old set and sets ``COMMIT_IGNORED`` while the others switch.
+  Firmware therefore loads the same set into all six, checks
+  ``SHADOW_COMPLETE`` and ``LOAD_BUSY`` in each before the commit, and
+  checks ``COMMIT_IGNORED`` in each after it.
+
+The words sampled at edge n + 1 and later are then computed with the new set
+in all six slices, and their decisions leave on the same edge. A pulse of one
+cycle is the intended use. A second commit within the 8 cycles after an
+accepted one commits the same set again. ``ctl_capture`` has the same
+budget, and six armed slices that take it on the same edge capture the same
+words.
+
+Power
+-----
+
+The block's own grid runs from the M1 and M2 rails through M5, M6 and M7
+straps to a mesh on M8 and M9 that carries power only. The chip connects to
+the M9 straps, which are the block's supply pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width (um)
+     - gap between VDD and VSS (um)
+     - pitch of one rail (um)
+     - straps (run 008)
+   * - M8
+     - horizontal
+     - 1.6
+     - 0.9
+     - 5.0
+     - 20 VDD, 21 VSS, across the core width
+   * - M9
+     - vertical
+     - 1.6
+     - 0.9
+     - 5.0
+     - 41 VDD, 42 VSS, y = 2.151 to 104.499
+
+Both layers have an offset of 2.0 um from the core origin in
+``flow/config.tcl``. In the DEF of run 008 the first strap is VSS, centred
+at 4.16 um, and the VDD strap follows 2.5 um further on. VSS straps
+therefore lie at 4.16 + 5k um and VDD straps at 6.66 + 5k um, in x on M9 and
+in y on M8.
+
+For the IR analysis each rail is fed from bumps 50 um apart, each a 16 um
+pad (``scripts/bumps.tcl``). A pad feeds the M9 straps of its rail that lie
+wholly beneath it, at every crossing with an M8 strap of the same rail under
+it, which gives nine feed points for each bump. The VSS lattice is offset
+from the VDD lattice by half a bump pitch in x and in y.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - bump centres, x (um)
+     - bump centres, y (um)
+     - feed points
+   * - VDD
+     - 15.41, 65.41, 115.41, 165.41
+     - 15.41, 65.41
+     - 72
+   * - VSS
+     - 40.41, 90.41, 140.41, 190.41
+     - 40.41, 90.41
+     - 72
+
+The sign-off configuration lists these feed points, which
+``scripts/bumps.tcl`` gives on the grid of run 008 with no offset of the
+chip's bump map from the lattice. Where the chip's bumps land elsewhere,
+the offset goes into ``bump_shift`` in ``scripts/bumps.tcl``, the feed
+points are generated again by ``make ir`` and the IR check is run again.
+
+The static IR drop of the block at sign-off is its own drop from ideal
+supplies at those feed points, at SS with the workload's activity (run 008).
+The specification's limit is 3% per rail (18.9 mV of 0.63 V) for the whole
+path. The drops of the block and of the chip add, so the chip's grid and
+bumps up to the feed points may drop only what the block leaves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - block drop (run 008)
+     - worst point
+     - left for the chip
+   * - VDD
+     - 1.75% (11.0 mV)
+     - soft memory of bank 0, (202.76, 83.62)
+     - 1.25% (7.9 mV)
+   * - VSS
+     - 1.77% (11.1 mV)
+     - model store, (33.36, 12.58)
+     - 1.23% (7.8 mV)
+
+The block draws 54.3 mW at SS with the workload (run 008), or about 86 mA
+through each rail. Of this, 29.0 mW is memory power, taken from the memory
+Liberty views with 3.0 mW added for each capture memory and 1.5 mW for the
+model store, and 4.8 mW is clock power. Both the power and the drop are
+estimates (see Views).
+
+Keep-outs and routing over the block
+------------------------------------
+
+- The LEF abstract obstructs every metal layer from M1 to M9 over the whole
+  outline, and the threshold-voltage implant layers as well. Chip wires
+  may not cross the block on any of these layers. They reach each pin from
+  outside the die edge on the pin's own layer.
+- Inside the block signals use M2 to M7. In run 008 no signal wire lies on
+  M1, M8 or M9, and sign-off found no net above M7.
+- M8 and M9 hold only the VDD and VSS mesh, 1.6 um straps with gaps of
+  0.9 um, so there is no room for chip wires on them. The chip puts nothing
+  of its own on M8 or M9 over the block. It connects from above, through V9
+  from the Pad layer onto the M9 supply straps at the bump sites. The Pad
+  layer is the only layer the abstract leaves free, and any chip wiring on
+  it must keep clear of those sites.
+- The rows are filled, with taps and fillers in every row, and the margin
+  between die and core holds no cells. Apart from the pins and the wires
+  that reach them, every shape of the block stays at least 1.69 um from the
+  north edge and 2.13 um from the other edges (run 008).
+
+Views
+-----
+
+``make handoff`` collects the views of the final database into
+``build/handoff/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - content
+   * - GDS
+     - the whole layout, with the standard cells of the kit's GDS. The
+       memories are empty cells, since the kit has no layout for them.
+   * - LEF abstract
+     - outline, signal pins, M9 supply pins and the obstructions above
+   * - Liberty, SS and FF
+     - timing models of the ``func`` mode with ``test_mode`` and
+       ``scan_en`` at 0, written from the final database and its SPEF, with
+       the input drive removed so that the chip adds its own
+   * - netlist
+     - Verilog of the final database without power pins, with fill and
+       taps left out
+   * - netlist with power pins
+     - the same with the ``VDD`` and ``VSS`` connections of every cell
+   * - SPEF
+     - parasitics of the final database
+   * - SDC
+     - the ``func`` and ``shift`` constraints
+
+There is no Liberty view of ``shift``. The chip times scan shift through the
+block from its netlist, SPEF and ``shift`` constraints. Both SDC files take
+as reference pin of the port delays the register clock pin nearest the mean
+arrival, so they are read with the block's netlist and not with the Liberty
+models.
+
+The views are rebuilt from a clean checkout with ``make signoff``, which
+takes every stage from synthesis to the GDS, the ECO round included, and
+runs the sign-off and the project's own checks. It takes several hours.
+``make handoff`` then builds the views from that final database.
+
+Some figures of the views are estimates.
+
+- The memories (``fakeram_256x64`` and ``fakeram7_128x64``) have a typical
+  timing view only, which both corners read. Their cell delays are derated
+  by 10% instead of 5%, and every path that touches a memory is an estimate.
+- The memory power is the figure of their Liberty views plus the listed
+  3.0 mW for each capture memory and 1.5 mW for the model store. The power
+  and the IR drop are estimates for that reason. The activity comes from a
+  simulation without cell delays, which leaves out glitch power.
+- The kit has a single RC extraction rule set, so the SS, TT and FF corners
+  read the same parasitics (72.56 pF of wire at every corner, run 008), and
+  wire delay does not move with the corner.
+- DRC and LVS take the memories as black boxes from their LEF pins. ASAP7
+  has no LVS deck, so LVS traced the metal and vias of the GDS to the cell
+  pins without extracting devices. The DRC deck ran on 49 of the die's 242
+  windows. Its 43,255 markers lie in 17 rules that stock blocks break as
+  well, and sign-off does not judge those rules (run 008).
+
+Open items
+----------
+
+The whole sign-off of run 008 ended ``SIGNOFF FAIL``. Two checks remain open
+and stand in ``signoff/pending``.
+
+- ``scan_in[2]`` starts chain 2, whose first flops are clocked by
+  ``cfg_clk``, and misses hold in ``shift`` into those flops by 52 ps at SS,
+  43 ps at TT and 36 ps at FF on 3 to 4 endpoints (timing-only sign-off run
+  after the constraint fix of run 008). Until this is closed, scan shift
+  through chain 2 is not signed off.
+- ``scan_in[2]`` has no port buffer, because it was an unused input when
+  the port buffers were inserted and stitching joined it straight to the
+  first flop of chain 2.
+
+The scan chains are 16 chains of 257 and 258 elements with 4,113 flops and
+one lockup latch (run 008). Scan stitching writes their order to
+``build/scan_chains.tsv``. A chain of an odd number of flops passes its data
+inverted, and ``scan_out`` is not specified while ``test_mode`` is 0.

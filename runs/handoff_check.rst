@@ -1,0 +1,171 @@
+Hand-off check on the run 008 final database
+============================================
+
+``make handoff`` writes the block's views from the final database into
+``build/handoff/``, and ``make handoff_check`` holds them to each other and to
+flat timing with ``scripts/check_handoff.py``. The check prints one ``PASS``
+or ``FAIL`` line per item, a ``NOT CHECKED`` line for the ports that the
+timing comparison leaves out, and a summary line. It exits non-zero on any
+failure and on any file, session or line that it cannot read. Both targets
+read their inputs as they stand and build nothing before them.
+
+We ran both on a copy of the final database of run 008 (ODB, GDS and SPEF)::
+
+    make -j2 handoff BUILD=<copy> THREADS=2        3 min 25 s
+    make handoff_check BUILD=<copy>                1 min 6 s
+
+Items
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - rule
+   * - ``lef outline``
+     - the LEF ``SIZE`` equals the die area of the GDS
+   * - ``lef pins against netlist``
+     - the LEF signal pins are exactly the ports of ``nobeoka_eq.v``, with
+       the same direction
+   * - ``power netlist ports``
+     - ``nobeoka_eq_pg.v`` has the same ports and ``VDD`` and ``VSS``
+   * - ``lef signal pins against gds``
+     - each LEF pin equals in layer and box the GDS pin shapes (datatype 251)
+       that hold a label of its name (datatype 2)
+   * - ``lef VDD pin``, ``lef VSS pin``
+     - ``USE POWER`` and ``USE GROUND``, shapes on M8 and M9 only, the M9
+       shapes equal to the GDS pin shapes of the net and the M8 shapes equal
+       to its drawn M8 straps
+   * - ``lef obstructions``
+     - M1 to M7 obstructed over the whole outline, and no supply shape under
+       an obstruction of its layer
+   * - ``liberty CORNER pins against netlist``
+     - one pin per port with the same direction, ``VDD`` and ``VSS`` as
+       supply pins, the clock pins those of the SDC's clocks, and a
+       clock-to-output arc on every output
+   * - ``liberty CORNER sessions``
+     - no message while the flat and wrapper sessions read their constraints
+   * - ``liberty CORNER setup``, ``liberty CORNER hold``
+     - for each port and each rising and falling transition, the slack
+       through the Liberty model lies within 40 ps of the flat slack
+   * - ``sdc func``, ``sdc shift``
+     - the file reads on ``nobeoka_eq.v`` without any message and sources
+       no other file
+
+The flat timing reads ``nobeoka_eq.v``, the corner's SPEF and
+``nobeoka_eq_func.sdc`` in OpenSTA. The model timing reads a wrapper netlist
+that instantiates ``nobeoka_eq`` as a Liberty cell, with the same
+constraints at the wrapper ports. Their port delays count from a register
+clock pin inside the block, so each delay is moved by that pin's flat clock
+arrival, late for a maximum delay and early for a minimum one. The wrapper
+keeps the global 5% derates, which apply to the model's clock-to-output
+arcs and to the port drivers as they would in the chip.
+
+Model against flat timing
+-------------------------
+
+``write_timing_model`` sets the constraints' derates aside. Every setup and
+hold arc therefore holds the block's clock latency without its OCV derate,
+and each output has a single clock-to-output arc, from its latest path,
+which also serves hold. Against flat timing the model reads better at the
+inputs and in output hold, and slightly worse in output setup. The table
+gives the model's slack less the flat slack over all compared port
+transitions of the run 008 database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ports
+     - setup (ps)
+     - hold (ps)
+   * - SS
+     - inputs
+     - +15.0 to +23.5
+     - +11.8 to +24.8
+   * - SS
+     - outputs
+     - -10.6 to +3.4
+     - +12.5 to +33.5
+   * - FF
+     - inputs
+     - +11.3 to +17.8
+     - +4.8 to +12.2
+   * - FF
+     - outputs
+     - -9.0 to -2.5
+     - +9.4 to +17.1
+
+Against the same flat timing with the derates removed, the input arcs agree
+within 3.2 ps, which places the input gap on the derates alone. The tolerance
+is 40 ps, the largest difference of 33.5 ps (``cfg_ack`` hold at SS) with
+about a fifth on top for the clock tree of another database.
+
+Passing run
+-----------
+
+::
+
+    PASS lef signal pins against gds: 823 of 823 pins equal in layer and box to the labelled GDS pin shapes
+    PASS lef VDD pin against gds: USE POWER, straps M8 20, M9 41, equal to the GDS straps
+    PASS lef VSS pin against gds: USE GROUND, straps M8 21, M9 42, equal to the GDS straps
+    PASS liberty ss setup: 1632 port transitions within 40.0 ps of flat timing, largest difference +23.5 ps (smp_data[84] setup rise), 0 unconstrained in both
+    PASS liberty ss hold: 1632 port transitions within 40.0 ps of flat timing, largest difference +33.5 ps (cfg_ack hold rise), 0 unconstrained in both
+    PASS liberty ff setup: 1632 port transitions within 40.0 ps of flat timing, largest difference +17.8 ps (smp_data[84] setup fall), 0 unconstrained in both
+    PASS liberty ff hold: 1632 port transitions within 40.0 ps of flat timing, largest difference +17.1 ps (dec_soft[29] hold fall), 0 unconstrained in both
+    PASS sdc func: 2 clocks, 0 messages reading it on the hand-off netlist
+    PASS sdc shift: 2 clocks, 0 messages reading it on the hand-off netlist
+    handoff_check: 17 passed, 0 failed
+
+The flat session gives a setup WNS of +6.6 ps at SS, the figure of the run
+008 sign-off.
+
+Bad inputs
+----------
+
+Two copies of the hand-off folder were checked with one defect each set.
+
+- ``dec_valid`` moved up by 48 nm in the LEF, and the SS
+  setup constraint of ``ctl_commit`` for a rising input made 100 ps looser
+  in the Liberty. Two items failed and the check exited non-zero::
+
+    FAIL lef signal pins against gds: 822 of 823 pins equal in layer and box to the labelled GDS pin shapes; first: dec_valid LEF [('M6', (212.8, 58.224, 213.3, 58.256))] GDS [('M6', (212.8, 58.176, 213.3, 58.208))]
+    FAIL liberty ss setup: 1632 port transitions within 40.0 ps of flat timing, largest difference +115.5 ps (ctl_commit setup rise), 0 unconstrained in both; 1 outside: ctl_commit setup rise flat 226.9 model 342.4 ps
+    handoff_check: 15 passed, 2 failed
+
+- In ``nobeoka_eq_func.sdc`` the minimum input delay of ``ctl_capture``
+  named a port ``ctl_capture_n``, and ``nobeoka_eq_shift.sdc`` sourced the
+  sign-off helper. Four items failed, the timing sessions included::
+
+    FAIL liberty ss sessions: 2 messages reading the constraints: Warning 366: nobeoka_eq_func.sdc line 110, port 'ctl_capture_n' not found.
+    FAIL sdc func: 2 clocks, 1 messages reading it on the hand-off netlist: Warning 366: nobeoka_eq_func.sdc line 110, port 'ctl_capture_n' not found.
+    FAIL sdc shift: 2 clocks, 0 messages reading it on the hand-off netlist; reads other files: ['source /opt/signoff/sdc.tcl']
+    handoff_check: 13 passed, 4 failed
+
+The rising transition alone carries the Liberty defect. A first version of
+the check compared each port's worst slack only, and the falling arc hid
+it, so the check now compares both transitions.
+
+Not checked
+-----------
+
+- Seven ports are left out of the slack comparison, each named in the
+  ``NOT CHECKED`` line. ``clk`` and ``cfg_clk`` carry the block's internal
+  paths in flat timing. ``test_mode`` and ``scan_en`` are held by case
+  analysis. ``rst_n``, ``cfg_rst_n`` and ``scan_in[2]`` are bounded by
+  ``set_max_delay -ignore_clock_latency`` in the block, while the model
+  gives them ordinary setup arcs that include the block's clock latency.
+  Their model slack is about 235 ps (resets) and 305 ps (``scan_in[2]``)
+  better than the flat bound at SS.
+- There is no Liberty model of the ``shift`` mode, so shift timing through
+  the models is not compared.
+- The clock tree path arcs and the pin capacitances of the models are not
+  compared with flat figures.
+- The SPEF files are copies of the final extraction and are not read by
+  the check. The netlists are not compared with the database beyond their
+  port lists.
+- The M8 supply shapes have no pin datatype in the GDS, so they are held to
+  the drawn straps. The M8 and M9 obstructions are checked only for overlap
+  with the supply pins.
+- The GDS and the netlists are judged by sign-off (DRC, LVS, equivalence),
+  not here.

@@ -44,7 +44,7 @@ a line `N passed, N failed`. `.ci/run` installs what it needs and calls it.
 | `make views` | Liberty timing views of the final block, one corner a session |
 | `make signoff` | the final block, the project's own checks and the whole `signoff run` |
 | `make own_checks` | layout checks on every stage, scan shift, four-state and feedthrough simulations |
-| `make ir` | the static IR estimate on the placed database |
+| `make ir` | a design-time IR estimate on the placed database (an upper bound, and the bump feed points for sign-off) |
 | `python3 model/gen_vectors.py` | the vectors in `tests/cases` |
 
 Each stage saves a database under `build/` and is redone when the content
