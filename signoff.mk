@@ -6,8 +6,9 @@
 SIGNOFF_DIR ?= $(BUILD)/signoff/$(TOP)
 SIGNOFF_CONFIG ?= signoff/nobeoka_eq.toml
 SIGNOFF_JOBS ?= $(THREADS)
-# stage:database for each stage checked before the final one
-LAYOUT_STAGES := placed:placed cts:cts_shift routed:routed eco:eco
+# stage:database for each stage checked before the final one. The ECO
+# database is read with the final SPEF, since the final one adds fill only.
+LAYOUT_STAGES := placed:placed cts:cts_shift routed:routed
 
 .PHONY: signoff signoff_run own_checks
 signoff: final
@@ -28,6 +29,8 @@ own_checks:
 	for pair in $(LAYOUT_STAGES); do stage=$${pair%%:*}; \
 	  step layout_$$stage $(MAKE) --no-print-directory layout_checks LAYOUT_DB=$(BUILD)/$${pair#*:}.odb LAYOUT_STAGE=$$stage THREADS=$(THREADS); \
 	done; \
+	step layout_eco $(MAKE) --no-print-directory layout_checks LAYOUT_DB=$(BUILD)/eco.odb LAYOUT_STAGE=eco \
+	  LAYOUT_SPEF=$(BUILD)/final/$(TOP).spef THREADS=$(THREADS); \
 	step layout_final $(MAKE) --no-print-directory layout_checks LAYOUT_STAGE=final \
 	  LAYOUT_SPEF=$(BUILD)/final/$(TOP).spef THREADS=$(THREADS); \
 	step scan_sim $(MAKE) --no-print-directory scan_sim THREADS=$(THREADS); \
