@@ -8,10 +8,11 @@ layout with five memory macros. Its signals are routed on M2 to M7, under a
 mesh on M8 and M9 that carries power only.
 
 Figures marked run 008 come from the final database of that run (commit
-cf2453c, built with ``FINAL_SOURCE=eco``) and from its whole sign-off run.
-The other figures are requirements of the specification or settings of the
-flow. The block is not signed off yet, and the misses that are still open
-are listed at the end.
+cf2453c) and its whole sign-off run, and figures marked run 010 from the
+closing run (commit 61f2910, signed off at 407cea2). The pin map and the
+outline are the same in both runs. The other figures are requirements of
+the specification or settings of the flow. The block is not signed off yet,
+and the misses that are still open are listed at the end.
 
 Outline
 -------
@@ -241,15 +242,14 @@ insertion delay in their arcs.
 
 In ``shift`` the tester clock drives both pins in phase. Paths between the
 two domains are then timed like any other, and the scan chains cross from
-one domain to the other through a lockup latch. For hold on the paths from
-``cfg_clk`` registers and from ``cfg_rst_n`` into ``clk`` registers, the
-block needs the mean arrival of ``cfg_clk`` at its registers to follow that
-of ``clk`` by a lead. The clock tree stage inserts delay buffers at the
-``cfg_clk`` pin to set it (the measured lead is in the Targets table of the
-README). The chip must drive both pins from one tester clock with matched
-board and chip delay, because any difference between the two pins adds to
-the lead or takes from it one for one. In ``func`` the delay buffers only
-lengthen the ``cfg_clk`` insertion delay. The configuration budgets count
+one domain to the other through a lockup latch. The block delays its
+``cfg_clk`` root so that the ``cfg_clk`` registers are clocked with the
+``clk`` registers that they exchange data with (the Clock tree section of
+the specification). In run 010 the ``cfg_clk`` registers lie 12.0 ps after
+those registers at SS and 2.3 ps at FF. The chip must drive both pins from
+one tester clock with matched delay, because any difference between the
+two pins moves this relation one for one. In ``func`` the delay only
+lengthens the ``cfg_clk`` insertion delay. The configuration budgets count
 from that clock's own mean arrival, and the Liberty views include it.
 
 Port budgets
@@ -321,7 +321,7 @@ uncertainty.
 The budgets assume that every input, the clock pins included, is driven by
 ``BUFx4_ASAP7_75t_R`` and that every output drives 5 fF. The Liberty views
 give the arcs for any other drive and load. Every signal port has a port
-buffer except ``scan_in[2]`` (run 008, see Open items). As the interface
+buffer (run 010). As the interface
 note states, every output changes only after a rising edge of its clock.
 
 The minimum delay of 0 means that an input may not change before the mean
@@ -507,7 +507,8 @@ the offset goes into ``bump_shift`` in ``scripts/bumps.tcl``, the feed
 points are generated again by ``make ir`` and the IR check is run again.
 
 The static IR drop of the block at sign-off is its own drop from ideal
-supplies at those feed points, at SS with the workload's activity (run 008).
+supplies at those feed points, at SS with the workload's activity (run 008;
+run 010 read 1.76%, 11.1 mV, on the worse rail).
 The specification's limit is 3% per rail (18.9 mV of 0.63 V) for the whole
 path. The drops of the block and of the chip add, so the chip's grid and
 bumps up to the feed points may drop only what the block leaves.
@@ -537,10 +538,11 @@ estimates (see Views).
 Keep-outs and routing over the block
 ------------------------------------
 
-- The LEF abstract obstructs every metal layer from M1 to M9 over the whole
-  outline, and the threshold-voltage implant layers as well. Chip wires
-  may not cross the block on any of these layers. They reach each pin from
-  outside the die edge on the pin's own layer.
+- The LEF abstract obstructs M1 to M7 over the whole outline, and the
+  threshold-voltage implant layers as well. On M8 and M9 it obstructs the
+  outline less the supply straps, which are the ``VDD`` and ``VSS`` pins.
+  Chip wires may not cross the block on any of these layers. They reach each
+  signal pin from outside the die edge on the pin's own layer.
 - Inside the block signals use M2 to M7. In run 008 no signal wire lies on
   M1, M8 or M9, and sign-off found no net above M7.
 - M8 and M9 hold only the VDD and VSS mesh, 1.6 um straps with gaps of
@@ -569,7 +571,9 @@ Views
      - the whole layout, with the standard cells of the kit's GDS. The
        memories are empty cells, since the kit has no layout for them.
    * - LEF abstract
-     - outline, signal pins, M9 supply pins and the obstructions above
+     - outline, signal pins, the M8 and M9 supply straps as ``VDD``
+       (``USE POWER``) and ``VSS`` (``USE GROUND``) pins, and the
+       obstructions above
    * - Liberty, SS and FF
      - timing models of the ``func`` mode with ``test_mode`` and
        ``scan_en`` at 0, written from the final database and its SPEF, with
@@ -578,13 +582,20 @@ Views
      - Verilog of the final database without power pins, with fill and
        taps left out
    * - netlist with power pins
-     - the same with the ``VDD`` and ``VSS`` connections of every cell
-   * - SPEF
-     - parasitics of the final database
+     - the same with the ``VDD`` and ``VSS`` connections of every cell, and
+       the tap cells, but no fillers
+   * - SPEF, SS and FF
+     - parasitics of the final database. The kit has one extraction rule
+       set, so the two files hold the same extraction.
    * - SDC
      - the ``func`` and ``shift`` constraints
 
-There is no Liberty view of ``shift``. The chip times scan shift through the
+The Liberty arcs are written without the 5% OCV derate of sign-off, and
+each output has one clock-to-output arc, taken from its latest path, which
+hold reads too. ``make handoff_check`` compares the models with flat timing
+port by port at SS and FF and allows 40 ps (``runs/handoff_check.rst``). The
+block is signed off flat, and chip timing on the models should keep that
+margin. There is no Liberty view of ``shift``. The chip times scan shift through the
 block from its netlist, SPEF and ``shift`` constraints. Both SDC files take
 as reference pin of the port delays the register clock pin nearest the mean
 arrival, so they are read with the block's netlist and not with the Liberty
@@ -616,17 +627,15 @@ Some figures of the views are estimates.
 Open items
 ----------
 
-The whole sign-off of run 008 ended ``SIGNOFF FAIL``. Two checks remain open
-and stand in ``signoff/pending``.
+The whole sign-off of run 010 ended ``SIGNOFF FAIL``, on one cause, and the
+misses stand in ``signoff/pending``. Timing in both modes, the electrical
+checks, IR, power and DRC passed.
 
-- ``scan_in[2]`` starts chain 2, whose first flops are clocked by
-  ``cfg_clk``, and misses hold in ``shift`` into those flops by 52 ps at SS,
-  43 ps at TT and 36 ps at FF on 3 to 4 endpoints (timing-only sign-off run
-  after the constraint fix of run 008). Until this is closed, scan shift
-  through chain 2 is not signed off.
-- ``scan_in[2]`` has no port buffer, because it was an unused input when
-  the port buffers were inserted and stitching joined it straight to the
-  first flop of chain 2.
+- 35 nets that the ECO round changed are open in the final database (the
+  nets of its new hold and repair buffers, and ``cfg_clk`` at its first
+  delay buffer), so ``routing``, ``lvs`` and ``parasitics`` fail. The views
+  of run 010 carry these opens, and must not be taken into the chip until
+  a new ECO route closes them.
 
 The scan chains are 16 chains of 257 and 258 elements with 4,113 flops and
 one lockup latch (run 008). Scan stitching writes their order to

@@ -391,8 +391,7 @@ keep that structure, for these reasons.
   changed nothing.
 
 The clock tree stage reports every gated branch's mean arrival against the
-mean of all ``clk`` registers at SS, and the ECO reads it again on the
-extraction.
+mean of all ``clk`` registers at SS (``build/reports/cts.gated_branches.rpt``).
 
 In ``shift`` the tester drives one clock into both pins, so every path
 between a ``cfg_clk`` register and a ``clk`` register becomes a
@@ -402,21 +401,26 @@ configuration logic), ``cfg_rst_n`` through the reset bypass, and
 ``scan_in[2]`` into the configuration chain. Without a delay the ``cfg_clk``
 tree reaches its registers about 220 ps before the ``clk`` registers at SS.
 
-With the ``cfg_clk`` registers arriving at ``a_cfg`` and the crossing
-registers of ``clk`` at ``a_clk``, a crossing path from ``cfg_clk`` has a hold
+With the ``cfg_clk`` registers arriving at ``a_cfg`` and a crossing
+register of ``clk`` at ``a_clk``, a crossing path from ``cfg_clk`` has a hold
 slack of ``(a_cfg - a_clk) + d - h - u``, and one into ``cfg_clk`` has
-``(a_clk - a_cfg) + d - h - u``, with ``d`` the shortest data delay (a
-clock-to-output and a wire, about 50 ps at SS and 25 ps at FF), ``h`` the hold
-time and ``u`` the 10 ps hold uncertainty. The two directions are about equal
-in number, so the best point is ``a_cfg = a_clk``, where both have
-``d - h - u`` to spare. The clock tree stage therefore inserts delay buffers
-(``BUFx4``) at the ``cfg_clk`` pin until the mean ``cfg_clk`` arrival lies
-within half a buffer of the crossing registers' mean at SS, and fails the
-stage if the two lie more than 15 ps apart at SS or FF. The 15 ps keeps half
-of ``d - h - u`` at FF. Hold repair in ``shift`` then mends the individual
-paths, after the tree and again in the ECO. In ``func`` the two clocks are
-asynchronous and their port budgets count from each one's own mean arrival,
-so the delay is not seen there.
+``(a_clk - a_cfg) + d - h - u``, with ``d`` the path's shortest data delay (a
+clock-to-output and a wire at least), ``h`` the hold time and ``u`` the
+10 ps hold uncertainty. The two directions are about equal in number, so
+the best point is ``a_cfg`` at the mean of the crossing registers, where
+both keep ``d - h - u``. A delay there costs nothing in ``func``, where the
+two clocks are asynchronous and each one's port budgets count from its own
+mean arrival.
+
+- The clock tree stage inserts delay buffers (``BUFx4``) at the ``cfg_clk``
+  pin until the mean ``cfg_clk`` arrival lies within half a buffer of the
+  crossing registers' mean at SS (a buffer there is about 24 ps at SS). It
+  stops the flow if the two lie more than 15 ps apart at SS or FF.
+- The shift session of the same stage then adds or takes off one buffer at
+  a time while the summed hold shortfall of all crossing endpoints, at SS
+  and FF against the 5 ps repair margin, falls. Hold repair in ``shift``
+  mends the individual paths that remain.
+- The ECO repeats both steps on the routed block's extraction.
 
 RTL freeze
 ----------

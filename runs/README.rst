@@ -109,6 +109,27 @@ Overflow is the global router's, DRC the detailed router's unless noted. A recor
      - 0 in the router and at sign-off
      - 7,399, 49.7%
      - ``008_eco.rst``
+   * - 009
+     - 3c3d43b, 61f2910
+     - clock tree stage trials on the placed database (gated branches,
+       ``cfg_clk`` delay, shift-mode hold)
+     - +14.1 at the tree stage
+     - 0
+     - +5.0 (shift +5.0)
+     - 0
+     - not routed
+     - 57,080 cells
+     - ``009_clock_tree.rst``
+   * - 010
+     - 61f2910
+     - closing run: ``make signoff`` from an empty build folder
+     - +3.0
+     - 0
+     - +2.7 (shift +2.7)
+     - 0
+     - 0 in the router and the deck, 35 nets open after the ECO route
+     - 57,196 cells, 49.7%
+     - ``010_closing.rst``
    * - IR
      - 63db1af
      - static IR on the placed database of run 006
