@@ -28,6 +28,10 @@ settings = "$$(awk '/^\# [A-Z ]+$$/ {keep = index(" $(1) ", " " substr($$0, 3) "
 STAMP = $(FLOW)/stamp.sh $@
 STAMPS := $(BUILD)/stamps
 
+# A stage that fails leaves no database behind for a later make to take as
+# up to date.
+.DELETE_ON_ERROR:
+
 .PHONY: all synth floorplan scan_swap slice_place gpl scan_stitch place cts grt route eco final views image clean FORCE
 all: final
 synth: $(BUILD)/synth/$(TOP).v
@@ -86,7 +90,7 @@ $(BUILD)/routed.spef: $(BUILD)/routed.odb $(FLOW)/extract.tcl
 	  || { grep -E 'FLOW ERROR|Error|ERROR' $(BUILD)/logs/extract_routed.log | tail -20; exit 1; }
 $(eval $(call stage,eco,eco_repair,$(FLOW)/clock_report.tcl $(SDC_FILES),$(BUILD)/routed.odb $(BUILD)/routed.spef,ROUTING CLOCK TREE REPAIR ECO))
 $(eval $(call stage,eco_shift,eco_shift,$(FLOW)/shift_hold.tcl $(FLOW)/clock_report.tcl $(SHIFT_SDC),$(BUILD)/eco_repair.odb,ROUTING CLOCK TREE REPAIR))
-$(eval $(call stage,eco_route,eco,$(SDC_FILES),$(BUILD)/eco_shift.odb,ROUTING DETAILED ROUTING))
+$(eval $(call stage,eco_route,eco,$(FLOW)/net_check.tcl $(SDC_FILES),$(BUILD)/eco_shift.odb,ROUTING DETAILED ROUTING))
 eco: $(BUILD)/eco.odb
 
 # FINAL DATABASE AND VIEWS

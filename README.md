@@ -40,7 +40,7 @@ a line `N passed, N failed`. `.ci/run` installs what it needs and calls it.
 | `make place` | `build/placed.odb`, scan stitched with buffered scan ports, legalized and repaired at SS and FF |
 | `make cts` | `build/cts.odb`, then `build/cts_shift.odb`: clock trees, the `cfg_clk` delay, repair in `func` and hold repair in `shift` |
 | `make grt`, `make route` | `build/global_route.odb`, then `build/routed.odb` |
-| `make eco` | `build/eco.odb`: repair in `func` and in `shift` on the routed block's extraction, and an incremental route |
+| `make eco` | `build/eco.odb`: repair in `func` and in `shift` on the routed block's extraction, then global and detailed routing over the kept wires |
 | `make final` | `build/final/`: database, DEF, netlist, SDC, LEF, SPEF and GDS, from `FINAL_SOURCE` (`eco` by default, or `routed`) |
 | `make signoff` | the final block, the project's own checks and the whole `signoff run --record` |
 | `make own_checks` | layout checks on every stage, scan shift, four-state and feedthrough simulations |
@@ -109,16 +109,18 @@ Closed:
 - the project's own checks (`make own_checks`), 8 of 8 on run 010, each seen
   to fail on a bad input (`runs/layout_checks.rst`, `runs/gate_simulation.rst`)
 
-Open (each miss is listed with its figure in `signoff/pending`):
+Open:
 
 - 35 nets open after the ECO route of run 010 (`routing`, `lvs` and
-  `parasitics` at every corner). The ECO now runs in three sessions, and the
-  incremental global route started in the route session gave the nets that
-  the repairs changed no new guides, so detailed routing left them unrouted
-  while it reported 0 violations. The next attempt routes the changed nets
-  globally in the same session as the repair, or runs a full global route
-  over the kept wires, and checks for unrouted nets before writing
-  (`runs/010_closing.rst`).
+  `parasitics` at every corner). The repair sessions of the ECO had added
+  nets that the route session's incremental global route never saw, so they
+  got no guides and detailed routing left them unrouted while it reported 0
+  violations. The ECO route stage now routes the block globally in its own
+  session, which gives the changed and new nets guides, and fails on any
+  signal net without guides before detailed routing or without wires after
+  it; on the database of run 010 that check counts the 35 nets. The closing
+  run on this flow is run 011. `signoff/pending` is empty, so that run
+  decides.
 - the gated branches of the `clk` tree stay on the tree builder's own gate
   tree, 17 ps early to 8 ps late at SS after routing; two trials of moving
   them onto the register tree did not converge (`runs/009_clock_tree.rst`)
