@@ -10,7 +10,7 @@ SIGNOFF_JOBS ?= $(THREADS)
 # database is read with the final SPEF, since the final one adds fill only.
 LAYOUT_STAGES := placed:placed cts:cts_shift routed:routed
 
-.PHONY: signoff signoff_run own_checks
+.PHONY: signoff signoff_run signoff_release own_checks
 signoff: final
 	@$(MAKE) --no-print-directory own_checks signoff_run
 
@@ -18,6 +18,11 @@ signoff: final
 SIGNOFF_FLAGS ?= --record
 signoff_run:
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+# The release bars compare the figures with runs/signoff.csv, so they run
+# after a recorded run, in a run of their own with a folder of their own.
+signoff_release:
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/release -j $(SIGNOFF_JOBS) --release
 
 own_checks:
 	@mkdir -p $(BUILD)/logs

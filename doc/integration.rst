@@ -8,11 +8,11 @@ layout with five memory macros. Its signals are routed on M2 to M7, under a
 mesh on M8 and M9 that carries power only.
 
 Figures marked run 008 come from the final database of that run (commit
-cf2453c) and its whole sign-off run, and figures marked run 010 from the
-closing run (commit 61f2910, signed off at 407cea2). The pin map and the
-outline are the same in both runs. The other figures are requirements of
-the specification or settings of the flow. The block is not signed off yet,
-and the misses that are still open are listed at the end.
+cf2453c) and its whole sign-off run, and figures marked run 011 from the
+closing run (commit abaa5de), which signed off with ``SIGNOFF PASS`` and is
+the database of release 1.0. The pin map and the outline are the same in
+both runs. The other figures are requirements of the specification or
+settings of the flow.
 
 Outline
 -------
@@ -245,8 +245,9 @@ two domains are then timed like any other, and the scan chains cross from
 one domain to the other through a lockup latch. The block delays its
 ``cfg_clk`` root so that the ``cfg_clk`` registers are clocked with the
 ``clk`` registers that they exchange data with (the Clock tree section of
-the specification). In run 010 the ``cfg_clk`` registers lie 12.0 ps after
-those registers at SS and 2.3 ps at FF. The chip must drive both pins from
+the specification). In run 011 the ``cfg_clk`` registers arrive on average
+14.1 ps after the ``clk`` registers at SS and 3.7 ps at FF (sign-off's means
+of all registers of each clock). The chip must drive both pins from
 one tester clock with matched delay, because any difference between the
 two pins moves this relation one for one. In ``func`` the delay only
 lengthens the ``cfg_clk`` insertion delay. The configuration budgets count
@@ -321,7 +322,7 @@ uncertainty.
 The budgets assume that every input, the clock pins included, is driven by
 ``BUFx4_ASAP7_75t_R`` and that every output drives 5 fF. The Liberty views
 give the arcs for any other drive and load. Every signal port has a port
-buffer (run 010). As the interface
+buffer (run 011). As the interface
 note states, every output changes only after a rising edge of its clock.
 
 The minimum delay of 0 means that an input may not change before the mean
@@ -508,7 +509,7 @@ points are generated again by ``make ir`` and the IR check is run again.
 
 The static IR drop of the block at sign-off is its own drop from ideal
 supplies at those feed points, at SS with the workload's activity (run 008;
-run 010 read 1.76%, 11.1 mV, on the worse rail).
+run 011 read 1.76%, 11.1 mV, on the worse rail).
 The specification's limit is 3% per rail (18.9 mV of 0.63 V) for the whole
 path. The drops of the block and of the chip add, so the chip's grid and
 bumps up to the feed points may drop only what the block leaves.
@@ -624,20 +625,14 @@ Some figures of the views are estimates.
   windows. Its 43,255 markers lie in 17 rules that stock blocks break as
   well, and sign-off does not judge those rules (run 008).
 
-Open items
-----------
-
-The whole sign-off of run 010 ended ``SIGNOFF FAIL``, on one cause, and the
-misses stand in ``signoff/pending``. Timing in both modes, the electrical
-checks, IR, power and DRC passed.
-
-- 35 nets that the ECO round changed are open in the final database (the
-  nets of its new hold and repair buffers, and ``cfg_clk`` at its first
-  delay buffer), so ``routing``, ``lvs`` and ``parasitics`` fail. The views
-  of run 010 carry these opens, and must not be taken into the chip until
-  a new ECO route closes them.
-
 The scan chains are 16 chains of 257 and 258 elements with 4,113 flops and
 one lockup latch (run 008). Scan stitching writes their order to
 ``build/scan_chains.tsv``. A chain of an odd number of flops passes its data
 inverted, and ``scan_out`` is not specified while ``test_mode`` is 0.
+
+Open items
+----------
+
+The whole sign-off of run 011 ended ``SIGNOFF PASS``, and nothing is
+pending. The views of release 1.0 are built from its final database. The
+thinnest margin is hold at FF, +2.6 ps in both modes.

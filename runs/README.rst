@@ -130,6 +130,16 @@ Overflow is the global router's, DRC the detailed router's unless noted. A recor
      - 0 in the router and the deck, 35 nets open after the ECO route
      - 57,196 cells, 49.7%
      - ``010_closing.rst``
+   * - 011
+     - abaa5de
+     - closing run with the ECO route repaired, ``SIGNOFF PASS``
+     - +3.1
+     - 0
+     - +2.6 (shift +2.6)
+     - 0
+     - 0 in the router and the deck, 0 open nets
+     - 57,196 cells, 49.7%
+     - ``011_closing.rst``
    * - IR
      - 63db1af
      - static IR on the placed database of run 006

@@ -185,3 +185,18 @@ THREADS=2`` and ``make handoff_check`` passed 17 of 17 items::
     handoff_check: 17 passed, 0 failed
 
 The ports left out are the same as on run 008.
+
+Run 011
+-------
+
+On the final database of run 011 (commit abaa5de), ``make -j2 handoff
+THREADS=4`` and ``make handoff_check THREADS=4`` passed 17 of 17 items. The
+views of this run are the released ones::
+
+    PASS lef signal pins against gds: 823 of 823 pins equal in layer and box to the labelled GDS pin shapes
+    PASS lef VDD pin against gds: USE POWER, straps M8 20, M9 41, equal to the GDS straps
+    PASS liberty ss setup: 1632 port transitions within 40.0 ps of flat timing, largest difference +23.6 ps (smp_data[47] setup rise), 0 unconstrained in both
+    PASS liberty ss hold: 1632 port transitions within 40.0 ps of flat timing, largest difference +33.4 ps (cfg_ack hold rise), 0 unconstrained in both
+    PASS liberty ff setup: 1632 port transitions within 40.0 ps of flat timing, largest difference +17.5 ps (smp_data[80] setup fall), 0 unconstrained in both
+    PASS liberty ff hold: 1632 port transitions within 40.0 ps of flat timing, largest difference +17.1 ps (dec_soft[29] hold fall), 0 unconstrained in both
+    handoff_check: 17 passed, 0 failed

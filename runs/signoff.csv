@@ -7,11 +7,11 @@ nobeoka_eq,core_area_um2,21384.9
 nobeoka_eq,die_area_um2,22748.4
 nobeoka_eq,excepted_endpoints,174
 nobeoka_eq,exceptions,12
-nobeoka_eq,hold_slack_ns,0.002738
+nobeoka_eq,hold_slack_ns,0.00259
 nobeoka_eq,max_delays_ns,0.9035
 nobeoka_eq,period_ns,0.9035
-nobeoka_eq,power_mw,54.2424
-nobeoka_eq,setup_slack_ns,0.00296
+nobeoka_eq,power_mw,54.2437
+nobeoka_eq,setup_slack_ns,0.003128
 nobeoka_eq,synth_cells,53707
 nobeoka_eq,timed_endpoints,17936
-nobeoka_eq,wire_length_um,413360
+nobeoka_eq,wire_length_um,413576

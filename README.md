@@ -12,7 +12,7 @@ macros, about 50,000 cells at four channels.
 
 ![Routed layout](runs/routed.png)
 
-The routed block of run 010: memories in the four corners and beside the
+The routed block of run 011 after its ECO: memories in the four corners and beside the
 model store at the south-west, the eight datapath stripes between them,
 signal wiring on M2 to M7.
 
@@ -43,6 +43,7 @@ a line `N passed, N failed`. `.ci/run` installs what it needs and calls it.
 | `make eco` | `build/eco.odb`: repair in `func` and in `shift` on the routed block's extraction, then global and detailed routing over the kept wires |
 | `make final` | `build/final/`: database, DEF, netlist, SDC, LEF, SPEF and GDS, from `FINAL_SOURCE` (`eco` by default, or `routed`) |
 | `make signoff` | the final block, the project's own checks and the whole `signoff run --record` |
+| `make signoff_release` | `signoff run --release` into `build/signoff/release`, after a recorded run |
 | `make own_checks` | layout checks on every stage, scan shift, four-state and feedthrough simulations |
 | `make handoff` | `build/handoff/`: GDS, LEF, Liberty at SS and FF, netlists, SPEF and both SDCs of the final block |
 | `make handoff_check` | the hand-off views against each other and against flat timing |
@@ -62,34 +63,65 @@ Python 3 and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 ## Targets
 
-Figures come from run 010 unless the run column says otherwise: `make signoff THREADS=8` on a clean clone of commit 61f2910 with an empty build folder, whose whole `signoff run --record` wrote `runs/signoff.csv`. Its own checks first stopped on a fault of the ECO layout check, which commit 407cea2 fixed, and a second `make signoff` on 407cea2 rebuilt nothing and ran the own checks and the sign-off. **The design is not signed off.** That run ended `SIGNOFF FAIL`: 24 checks passed, and `routing`, `lvs` and `parasitics` failed on 35 nets that the ECO route left open (see Status). Timing, electrical, IR, power, DRC and the benches all pass.
+Figures come from run 011 unless the run column says otherwise. The build
+folder was empty when `make route THREADS=8` started in a clean clone of
+commit ae48644; `make signoff THREADS=8` then ran on commit abaa5de, which
+changed only the ECO route stage, on the same build folder. It rebuilt no
+stage up to routing (their inputs' content is equal in both commits), built
+the ECO and the final block and passed the own checks 8 of 8. The whole
+`signoff run --record` that followed (`make signoff_run`, on the same
+database) wrote `runs/signoff.csv` and ended **`SIGNOFF PASS`**: 28 checks passed, and `frozen`, `antenna`, `rebuilt`, `levels`,
+`faults` and `record` had nothing to judge. The record is
+`runs/011_closing.rst`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, `func` | slack >= 0 at 903.5 ps, SS TT FF | +3.0 ps at SS, +159.8 at TT, +219.8 at FF | run 010, sign-off |
-| hold, `func` | slack >= 0, SS TT FF | +4.7 ps at SS, +7.4 at TT, +2.7 at FF | run 010, sign-off |
-| setup, `shift` | slack >= 0 at 10 ns | +4.794 ns at SS | run 010, sign-off |
-| hold, `shift` | slack >= 0, SS TT FF | +4.7 ps at SS, +7.4 at TT, +2.7 at FF | run 010, sign-off |
-| port registers | within 5% or 30 ps of the mean arrival | 24.9 ps at most | run 010, sign-off |
-| clock slew | at most 60 ps at TT | 47.6 ps | run 010, sign-off |
-| `cfg_clk` in `shift` | with the `clk` registers on the crossings | cfg_clk 282.5 ps against clk 270.7 ps at SS, 164.8 against 162.4 at FF (means of all registers) | run 010, sign-off |
+| setup, `func` | slack >= 0 at 903.5 ps, SS TT FF | +3.1 ps at SS, +159.9 at TT, +219.2 at FF | run 011, sign-off |
+| hold, `func` | slack >= 0, SS TT FF | +4.5 ps at SS, +7.5 at TT, +2.6 at FF | run 011, sign-off |
+| setup, `shift` | slack >= 0 at 10 ns | +4.792 ns at SS | run 011, sign-off |
+| hold, `shift` | slack >= 0, SS TT FF | +4.5 ps at SS, +7.5 at TT, +2.6 at FF | run 011, sign-off |
+| port registers | within 5% or 30 ps of the mean arrival | 24.9 ps at most | run 011, sign-off |
+| clock slew | at most 60 ps at TT | 47.6 ps | run 011, sign-off |
+| `cfg_clk` in `shift` | with the `clk` registers on the crossings | cfg_clk 284.6 ps against clk 270.5 ps at SS, 165.9 against 162.2 at FF (means of all registers) | run 011, sign-off |
 | throughput | 8 symbols per cycle | 8 | bench `workload`, sign-off |
 | latency | constant, at most 12 cycles | 8 on every word | bench `workload`, sign-off |
-| SLVT share | at most 35% of cells | 49 of 57,196 cells (0.09%) | run 010, `make own_checks` |
-| static IR drop | at most 3% per rail at SS | 1.76% (11.1 mV) on the worse rail, fed at 72 bump points a rail | run 010, sign-off |
-| power | reported | 54.2 mW at SS with the workload (4.8 mW clock, 29.0 mW memories) | run 010, sign-off |
-| slice registers | within 1 um of their sites | 3,437 of 3,437 at placement, tree, routing, ECO and final (largest 0.000 um) | run 010, `make own_checks` |
-| feedthrough | exactly two register stages | 257 of 257 bits by structure, 412 cycles in simulation | run 010, `make own_checks` |
-| scan | 16 chains, every element shifts | 16 chains of 257 to 258, 4,113 flops and 1 lockup latch in order | run 010, `make own_checks` |
-| reset | no unknown control output after reset | passes (four-state Icarus run) | run 010, `make own_checks` |
-| size | about 49,000 cells (ceiling 98,000) | 50,140 logic cells, 57,196 placed cells | run 010, sign-off |
-| outline | frozen at RTL freeze, at most 22,749 um2 | die 213.30 x 106.65 um (22,748 um2), 49.7% utilization after routing | run 010, sign-off |
-| routing and decks | no marker, no open | 0 router markers and 0 deck markers beyond the stock rules (43,137 stock markers), but 35 nets open after the ECO route (open) | run 010, sign-off |
+| SLVT share | at most 35% of cells | 49 of 57,196 cells (0.09%) | run 011, `make own_checks` |
+| static IR drop | at most 3% per rail at SS | 1.76% (11.1 mV) on the worse rail, fed at 72 bump points a rail | run 011, sign-off |
+| power | reported | 54.2 mW at SS with the workload (4.8 mW clock, 29.0 mW memories) | run 011, sign-off |
+| slice registers | within 1 um of their sites | 3,437 of 3,437 at placement, tree, routing, ECO and final (largest 0.000 um) | run 011, `make own_checks` |
+| feedthrough | exactly two register stages | 257 of 257 bits by structure, 412 cycles in simulation | run 011, `make own_checks` |
+| scan | 16 chains, every element shifts | 16 chains of 257 to 258, 4,113 flops and 1 lockup latch in order | run 011, `make own_checks` |
+| reset | no unknown control output after reset | passes (four-state Icarus run) | run 011, `make own_checks` |
+| size | about 49,000 cells (ceiling 98,000) | 50,140 logic cells, 57,196 placed cells | run 011, sign-off |
+| outline | frozen at RTL freeze, at most 22,749 um2 | die 213.30 x 106.65 um (22,748 um2), 49.7% utilization after routing | run 011, sign-off |
+| routing and decks | no marker, no open | 0 router markers, 0 deck markers beyond the stock rules (43,496 stock markers, not judged), 0 open nets | run 011, sign-off |
 | bench | every run passes | 11 of 11 | sign-off bench check |
 | coverage | 90% lines and branches | 100% lines, 99.0% branches | sign-off coverage check |
 | mutants | 85% of 30, 70% of 20 in control | 100%, 95.0% | sign-off mutants check |
 
+## Release
+
+Release 1.0 is the commit tagged `v1.0`. Its design, constraints and
+flow are those of commit abaa5de, on which run 011 ran; the tagged commit
+adds the run's record (`runs/signoff.csv`, `runs/011_closing.rst`), the
+documents and the `make signoff_release` target. `signoff run --release` on
+run 011's database, after the recorded run, ended `SIGNOFF PASS`: 29 checks
+passed (the record's 18 figures among them), with nothing open, and
+`frozen`, `antenna`, `rebuilt`, `levels` and `faults` had nothing to judge.
+The hand-off views were built from the same database by `make handoff` and
+passed `make handoff_check` 17 of 17.
+
+On a clean checkout of the release, `make signoff THREADS=8`, then `make
+signoff_release` and `make handoff` rebuild these results. Every stage is
+repeatable at a pinned thread count: run 011 repeated the figures of run
+010 to the last digit in every stage whose inputs had not changed. A single
+`make signoff` of the tagged commit from an empty build folder has not been
+run; run 011 is the two makes described under Targets.
+
 ## Status
+
+**Signed off.** Run 011 ended `SIGNOFF PASS` (see Targets), and
+`signoff/pending` is empty.
 
 Closed:
 
@@ -101,30 +133,27 @@ Closed:
 - the flow from synthesis to GDS on the frozen outline: scan in 16 chains with
   buffered scan ports, one `clk` register tree rooted at the core centre,
   the `cfg_clk` delay and shift-mode hold repair at the tree stage, routing on
-  M2 to M7 with M8 and M9 for power, a scripted ECO in three sessions, and
-  GDS
+  M2 to M7 with M8 and M9 for power, a scripted ECO in three sessions whose
+  route stage fails on any signal net without guides or wires, and GDS
 - the power grid up to M9, with the bump feed points given to sign-off
 - the hand-off views (`make handoff`) and their check, 17 of 17 items on
-  run 010 (`runs/handoff_check.rst`)
-- the project's own checks (`make own_checks`), 8 of 8 on run 010, each seen
+  run 011 (`runs/handoff_check.rst`)
+- the project's own checks (`make own_checks`), 8 of 8 on run 011, each seen
   to fail on a bad input (`runs/layout_checks.rst`, `runs/gate_simulation.rst`)
+- the 35 open nets of run 010: the ECO's repair sessions added nets that an
+  incremental global route in the route session never saw; that session now
+  routes the block globally, and run 011 has no open net
+  (`runs/011_closing.rst`)
+- release 1.0 (see Release)
+Open: nothing that sign-off judges. Known weaknesses, left as they are:
 
-Open:
-
-- 35 nets open after the ECO route of run 010 (`routing`, `lvs` and
-  `parasitics` at every corner). The repair sessions of the ECO had added
-  nets that the route session's incremental global route never saw, so they
-  got no guides and detailed routing left them unrouted while it reported 0
-  violations. The ECO route stage now routes the block globally in its own
-  session, which gives the changed and new nets guides, and fails on any
-  signal net without guides before detailed routing or without wires after
-  it; on the database of run 010 that check counts the 35 nets. The closing
-  run on this flow is run 011. `signoff/pending` is empty, so that run
-  decides.
 - the gated branches of the `clk` tree stay on the tree builder's own gate
-  tree, 17 ps early to 8 ps late at SS after routing; two trials of moving
-  them onto the register tree did not converge (`runs/009_clock_tree.rst`)
-- release 1.0 is not cut: `signoff run --release` needs a passing run
-- `signoff run` in the clone of run 010 reported `lock` as not applicable,
-  because the clone had no lock folder beside it; `signoff lock` in the
-  working checkout gave `LOCK PASS` on the same limits file
+  tree, 17 ps early to 8 ps late at SS after routing in run 010; two trials
+  of moving them onto the register tree did not converge
+  (`runs/009_clock_tree.rst`). Timing passes with them.
+- hold at FF is +2.6 ps in `func` and `shift`, the thinnest figure: the ECO
+  repairs to a 5 ps margin on the routed block's extraction, and the final
+  extraction reads 2.4 ps less.
+- `signoff run` reports `lock` as not applicable from a clone without the
+  lock folder beside it, as in run 010; run 011's sign-off ran in a checkout
+  that has it and gave `lock` PASS.
