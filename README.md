@@ -101,7 +101,7 @@ database) wrote `runs/signoff.csv` and ended **`SIGNOFF PASS`**: 28 checks passe
 
 ## Release
 
-Release 1.0 is the commit tagged `v1.0`. Its design, constraints and
+Release 1.0 is commit 34195f4, tagged `v1.0`. Its design, constraints and
 flow are those of commit abaa5de, on which run 011 ran; the tagged commit
 adds the run's record (`runs/signoff.csv`, `runs/011_closing.rst`), the
 documents and the `make signoff_release` target. `signoff run --release` on
