@@ -145,7 +145,14 @@ Closed:
   routes the block globally, and run 011 has no open net
   (`runs/011_closing.rst`)
 - release 1.0 (see Release)
-Open: nothing that sign-off judges. Known weaknesses, left as they are:
+
+Open:
+
+- a single `make signoff` of the release from an empty build folder: run 011
+  is two makes on one build folder (see Targets), and the single run, about
+  3.5 hours, has not been made
+
+Nothing that sign-off judges is open. Known weaknesses, left as they are:
 
 - the gated branches of the `clk` tree stay on the tree builder's own gate
   tree, 17 ps early to 8 ps late at SS after routing in run 010; two trials
