@@ -10,8 +10,10 @@ mesh on M8 and M9 that carries power only.
 Figures marked run 008 come from the final database of that run (commit
 cf2453c) and its whole sign-off run, and figures marked run 011 from the
 closing run (commit abaa5de), which signed off with ``SIGNOFF PASS`` and is
-the database of release 1.0. The pin map and the outline are the same in
-both runs. The other figures are requirements of the specification or
+the database of release 1.0. Run 012 (commit 562d314, the release's build
+inputs) rebuilt that database from an empty build folder in one ``make
+signoff`` and gave every run 011 figure again. The pin map and the outline
+are the same in these runs. The other figures are requirements of the specification or
 settings of the flow.
 
 Outline
@@ -633,6 +635,7 @@ inverted, and ``scan_out`` is not specified while ``test_mode`` is 0.
 Open items
 ----------
 
-The whole sign-off of run 011 ended ``SIGNOFF PASS``, and nothing is
-pending. The views of release 1.0 are built from its final database. The
+The whole sign-off of run 011 ended ``SIGNOFF PASS``, as did run 012's,
+its rebuild from an empty build folder in one ``make signoff``, and nothing
+is pending. The views of release 1.0 are built from its final database. The
 thinnest margin is hold at FF, +2.6 ps in both modes.

@@ -140,6 +140,17 @@ Overflow is the global router's, DRC the detailed router's unless noted. A recor
      - 0 in the router and the deck, 0 open nets
      - 57,196 cells, 49.7%
      - ``011_closing.rst``
+   * - 012
+     - 562d314
+     - the release rebuilt by one ``make signoff`` from an empty build
+       folder, ``SIGNOFF PASS``, every figure equal to run 011's
+     - +3.1
+     - 0
+     - +2.6 (shift +2.6)
+     - 0
+     - 0 in the router and the deck, 0 open nets
+     - 57,196 cells, 49.7%
+     - ``012_rebuild.rst``
    * - IR
      - 63db1af
      - static IR on the placed database of run 006

@@ -200,3 +200,12 @@ views of this run are the released ones::
     PASS liberty ff setup: 1632 port transitions within 40.0 ps of flat timing, largest difference +17.5 ps (smp_data[80] setup fall), 0 unconstrained in both
     PASS liberty ff hold: 1632 port transitions within 40.0 ps of flat timing, largest difference +17.1 ps (dec_soft[29] hold fall), 0 unconstrained in both
     handoff_check: 17 passed, 0 failed
+
+Run 012
+-------
+
+On the final database of run 012 (commit 562d314, one ``make signoff`` from
+an empty build folder), ``make -j2 handoff THREADS=4`` and ``make
+handoff_check THREADS=4`` passed 17 of 17 items, with the same largest
+differences against flat timing as in run 011 (+23.6 and +33.4 ps at SS,
++17.5 and +17.1 ps at FF, setup and hold), and the same ports left out.

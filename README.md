@@ -12,8 +12,9 @@ macros, about 50,000 cells at four channels.
 
 ![Routed layout](runs/routed.png)
 
-The routed block of run 011 after its ECO: memories in the four corners and beside the
-model store at the south-west, the eight datapath stripes between them,
+The routed block of run 011 after its ECO (run 012 rebuilt it with the same
+figures): memories in the four corners and beside the model store at the
+south-west, the eight datapath stripes between them,
 signal wiring on M2 to M7.
 
 The specification is `doc/specification.rst`, the ports and registers are in
@@ -52,7 +53,8 @@ a line `N passed, N failed`. `.ci/run` installs what it needs and calls it.
 
 Each stage saves a database under `build/` and is redone when the content
 of its inputs changes. `build/` may be a link to a cache folder. A clean
-checkout's `make signoff` takes about 3.5 hours with `THREADS=8`.
+checkout's `make signoff` took 71 minutes with `THREADS=14` in run 012
+(about 24 GB at most, in detailed routing).
 
 ## Tools
 
@@ -63,38 +65,38 @@ Python 3 and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 ## Targets
 
-Figures come from run 011 unless the run column says otherwise. The build
-folder was empty when `make route THREADS=8` started in a clean clone of
-commit ae48644; `make signoff THREADS=8` then ran on commit abaa5de, which
-changed only the ECO route stage, on the same build folder. It rebuilt no
-stage up to routing (their inputs' content is equal in both commits), built
-the ECO and the final block and passed the own checks 8 of 8. The whole
-`signoff run --record` that followed (`make signoff_run`, on the same
-database) wrote `runs/signoff.csv` and ended **`SIGNOFF PASS`**: 28 checks passed, and `frozen`, `antenna`, `rebuilt`, `levels`,
-`faults` and `record` had nothing to judge. The record is
-`runs/011_closing.rst`.
+Figures come from run 012 unless the run column says otherwise. Run 012 is
+one `make signoff THREADS=14` of commit 562d314 in a clean checkout whose
+build folder was empty: it built every stage from synthesis to the final
+block in 71 minutes, passed the own checks 8 of 8, and its whole `signoff
+run --record` ended **`SIGNOFF PASS`**: 28 checks passed, and `frozen`,
+`antenna`, `rebuilt`, `levels`, `faults` and `record` had nothing to judge.
+Commit 562d314 has the build inputs of release 1.0 (it changes only this
+file). Every figure equals run 011's to the last digit. The record is
+`runs/012_rebuild.rst`; run 011 (`runs/011_closing.rst`) was two makes on
+one build folder.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, `func` | slack >= 0 at 903.5 ps, SS TT FF | +3.1 ps at SS, +159.9 at TT, +219.2 at FF | run 011, sign-off |
-| hold, `func` | slack >= 0, SS TT FF | +4.5 ps at SS, +7.5 at TT, +2.6 at FF | run 011, sign-off |
-| setup, `shift` | slack >= 0 at 10 ns | +4.792 ns at SS | run 011, sign-off |
-| hold, `shift` | slack >= 0, SS TT FF | +4.5 ps at SS, +7.5 at TT, +2.6 at FF | run 011, sign-off |
-| port registers | within 5% or 30 ps of the mean arrival | 24.9 ps at most | run 011, sign-off |
-| clock slew | at most 60 ps at TT | 47.6 ps | run 011, sign-off |
-| `cfg_clk` in `shift` | with the `clk` registers on the crossings | cfg_clk 284.6 ps against clk 270.5 ps at SS, 165.9 against 162.2 at FF (means of all registers) | run 011, sign-off |
+| setup, `func` | slack >= 0 at 903.5 ps, SS TT FF | +3.1 ps at SS, +159.9 at TT, +219.2 at FF | run 012, sign-off |
+| hold, `func` | slack >= 0, SS TT FF | +4.5 ps at SS, +7.5 at TT, +2.6 at FF | run 012, sign-off |
+| setup, `shift` | slack >= 0 at 10 ns | +4.792 ns at SS | run 012, sign-off |
+| hold, `shift` | slack >= 0, SS TT FF | +4.5 ps at SS, +7.5 at TT, +2.6 at FF | run 012, sign-off |
+| port registers | within 5% or 30 ps of the mean arrival | 24.9 ps at most | run 012, sign-off |
+| clock slew | at most 60 ps at TT | 47.6 ps | run 012, sign-off |
+| `cfg_clk` in `shift` | with the `clk` registers on the crossings | cfg_clk 284.6 ps against clk 270.5 ps at SS, 165.9 against 162.2 at FF (means of all registers) | run 012, sign-off |
 | throughput | 8 symbols per cycle | 8 | bench `workload`, sign-off |
 | latency | constant, at most 12 cycles | 8 on every word | bench `workload`, sign-off |
-| SLVT share | at most 35% of cells | 49 of 57,196 cells (0.09%) | run 011, `make own_checks` |
-| static IR drop | at most 3% per rail at SS | 1.76% (11.1 mV) on the worse rail, fed at 72 bump points a rail | run 011, sign-off |
-| power | reported | 54.2 mW at SS with the workload (4.8 mW clock, 29.0 mW memories) | run 011, sign-off |
-| slice registers | within 1 um of their sites | 3,437 of 3,437 at placement, tree, routing, ECO and final (largest 0.000 um) | run 011, `make own_checks` |
-| feedthrough | exactly two register stages | 257 of 257 bits by structure, 412 cycles in simulation | run 011, `make own_checks` |
-| scan | 16 chains, every element shifts | 16 chains of 257 to 258, 4,113 flops and 1 lockup latch in order | run 011, `make own_checks` |
-| reset | no unknown control output after reset | passes (four-state Icarus run) | run 011, `make own_checks` |
-| size | about 49,000 cells (ceiling 98,000) | 50,140 logic cells, 57,196 placed cells | run 011, sign-off |
-| outline | frozen at RTL freeze, at most 22,749 um2 | die 213.30 x 106.65 um (22,748 um2), 49.7% utilization after routing | run 011, sign-off |
-| routing and decks | no marker, no open | 0 router markers, 0 deck markers beyond the stock rules (43,496 stock markers, not judged), 0 open nets | run 011, sign-off |
+| SLVT share | at most 35% of cells | 49 of 57,196 cells (0.09%) | run 012, `make own_checks` |
+| static IR drop | at most 3% per rail at SS | 1.76% (11.1 mV) on the worse rail, fed at 72 bump points a rail | run 012, sign-off |
+| power | reported | 54.2 mW at SS with the workload (4.8 mW clock, 29.0 mW memories) | run 012, sign-off |
+| slice registers | within 1 um of their sites | 3,437 of 3,437 at placement, tree, routing, ECO and final (largest 0.000 um) | run 012, `make own_checks` |
+| feedthrough | exactly two register stages | 257 of 257 bits by structure, 412 cycles in simulation | run 012, `make own_checks` |
+| scan | 16 chains, every element shifts | 16 chains of 257 to 258, 4,113 flops and 1 lockup latch in order | run 012, `make own_checks` |
+| reset | no unknown control output after reset | passes (four-state Icarus run) | run 012, `make own_checks` |
+| size | about 49,000 cells (ceiling 98,000) | 50,140 logic cells, 57,196 placed cells | run 012, sign-off |
+| outline | frozen at RTL freeze, at most 22,749 um2 | die 213.30 x 106.65 um (22,748 um2), 49.7% utilization after routing | run 012, sign-off |
+| routing and decks | no marker, no open | 0 router markers, 0 deck markers beyond the stock rules (43,496 stock markers, not judged), 0 open nets | run 012, sign-off |
 | bench | every run passes | 11 of 11 | sign-off bench check |
 | coverage | 90% lines and branches | 100% lines, 99.0% branches | sign-off coverage check |
 | mutants | 85% of 30, 70% of 20 in control | 100%, 95.0% | sign-off mutants check |
@@ -111,17 +113,19 @@ passed (the record's 18 figures among them), with nothing open, and
 The hand-off views were built from the same database by `make handoff` and
 passed `make handoff_check` 17 of 17.
 
-On a clean checkout of the release, `make signoff THREADS=8`, then `make
-signoff_release` and `make handoff` rebuild these results. Every stage is
-repeatable at a pinned thread count: run 011 repeated the figures of run
-010 to the last digit in every stage whose inputs had not changed. A single
-`make signoff` of the tagged commit from an empty build folder has not been
-run; run 011 is the two makes described under Targets.
+On a clean checkout of the release, `make signoff`, then `make
+signoff_release` and `make handoff` rebuild these results. Run 012 did so
+from an empty build folder in one `make signoff THREADS=14` on commit
+562d314, whose build inputs are the release's: every figure equalled run
+011's, `make signoff_release` ended `SIGNOFF PASS` (29 passed, the record's
+18 figures among them, nothing open), and `make handoff_check` passed 17 of
+17. Every stage is repeatable: runs 011 (8 threads) and 012 (14 threads)
+gave the same figures in every stage.
 
 ## Status
 
-**Signed off.** Run 011 ended `SIGNOFF PASS` (see Targets), and
-`signoff/pending` is empty.
+**Signed off.** Run 012, one `make signoff` from an empty build folder,
+ended `SIGNOFF PASS` (see Targets), and `signoff/pending` is empty.
 
 Closed:
 
@@ -137,22 +141,20 @@ Closed:
   route stage fails on any signal net without guides or wires, and GDS
 - the power grid up to M9, with the bump feed points given to sign-off
 - the hand-off views (`make handoff`) and their check, 17 of 17 items on
-  run 011 (`runs/handoff_check.rst`)
-- the project's own checks (`make own_checks`), 8 of 8 on run 011, each seen
+  runs 011 and 012 (`runs/handoff_check.rst`)
+- the project's own checks (`make own_checks`), 8 of 8 on runs 011 and 012, each seen
   to fail on a bad input (`runs/layout_checks.rst`, `runs/gate_simulation.rst`)
 - the 35 open nets of run 010: the ECO's repair sessions added nets that an
   incremental global route in the route session never saw; that session now
   routes the block globally, and run 011 has no open net
   (`runs/011_closing.rst`)
 - release 1.0 (see Release)
+- one `make signoff` of the release's build inputs from an empty build
+  folder to `SIGNOFF PASS` (run 012, `runs/012_rebuild.rst`)
 
-Open:
+Open: nothing.
 
-- a single `make signoff` of the release from an empty build folder: run 011
-  is two makes on one build folder (see Targets), and the single run, about
-  3.5 hours, has not been made
-
-Nothing that sign-off judges is open. Known weaknesses, left as they are:
+Known weaknesses, left as they are:
 
 - the gated branches of the `clk` tree stay on the tree builder's own gate
   tree, 17 ps early to 8 ps late at SS after routing in run 010; two trials
@@ -162,5 +164,5 @@ Nothing that sign-off judges is open. Known weaknesses, left as they are:
   repairs to a 5 ps margin on the routed block's extraction, and the final
   extraction reads 2.4 ps less.
 - `signoff run` reports `lock` as not applicable from a clone without the
-  lock folder beside it, as in run 010; run 011's sign-off ran in a checkout
-  that has it and gave `lock` PASS.
+  lock folder beside it, as in run 010; the sign-off runs of runs 011 and
+  012 ran in checkouts that have it and gave `lock` PASS.
