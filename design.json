@@ -37,7 +37,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=fullscale", "+test=random", "+test=commit_switch", "+test=reset_model", "+test=core_reset_handshake", "+test=load_reset", "+test=capture_read", "+test=capture_abort", "+test=cfg_reset", "+test=registers"]
+    "plusargs": ["+test=workload", "+test=fullscale", "+test=random", "+test=commit_switch", "+test=reset_model", "+test=commit_reset", "+test=core_reset_handshake", "+test=load_reset", "+test=capture_read", "+test=capture_abort", "+test=cfg_reset", "+test=registers"]
   },
   "spec": "doc/specification.rst",
   "model": "model/nobeoka_eq_model.py",

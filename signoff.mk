@@ -10,7 +10,7 @@ SIGNOFF_JOBS ?= $(THREADS)
 # database is read with the final SPEF, since the final one adds fill only.
 LAYOUT_STAGES := placed:placed cts:cts_shift routed:routed
 
-.PHONY: signoff signoff_run signoff_release own_checks
+.PHONY: signoff signoff_run signoff_release own_checks worst_paths
 signoff: final
 	@$(MAKE) --no-print-directory own_checks signoff_run
 
@@ -43,3 +43,8 @@ own_checks:
 	step feedthrough_sim $(MAKE) --no-print-directory feedthrough_sim THREADS=$(THREADS); \
 	echo "own checks: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# The three worst setup and hold endpoints of each mode and corner, read
+# from the reports of the last sign-off run.
+worst_paths:
+	@$(PYTHON_EXE) scripts/worst_paths.py $(SIGNOFF_DIR)/timing

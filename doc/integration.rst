@@ -577,10 +577,11 @@ Views
      - outline, signal pins, the M8 and M9 supply straps as ``VDD``
        (``USE POWER``) and ``VSS`` (``USE GROUND``) pins, and the
        obstructions above
-   * - Liberty, SS and FF
+   * - Liberty, SS and FF, max and min
      - timing models of the ``func`` mode with ``test_mode`` and
-       ``scan_en`` at 0, written from the final database and its SPEF, with
-       the input drive removed so that the chip adds its own
+       ``scan_en`` at 0, written from the final database and its SPEF
+       without the input drive, so that the chip adds its own, and fitted
+       to flat timing (see Timing models)
    * - netlist
      - Verilog of the final database without power pins, with fill and
        taps left out
@@ -593,16 +594,106 @@ Views
    * - SDC
      - the ``func`` and ``shift`` constraints
 
-The Liberty arcs are written without the 5% OCV derate of sign-off, and
-each output has one clock-to-output arc, taken from its latest path, which
-hold reads too. ``make handoff_check`` compares the models with flat timing
-port by port at SS and FF and allows 40 ps (``runs/handoff_check.rst``). The
-block is signed off flat, and chip timing on the models should keep that
-margin. There is no Liberty view of ``shift``. The chip times scan shift through the
+There is no Liberty view of ``shift``. The chip times scan shift through the
 block from its netlist, SPEF and ``shift`` constraints. Both SDC files take
 as reference pin of the port delays the register clock pin nearest the mean
 arrival, so they are read with the block's netlist and not with the Liberty
 models.
+
+Timing models
+-------------
+
+Each corner has two Liberty views of the ``func`` mode, a max view
+(``nobeoka_eq_ss_max.lib``, ``nobeoka_eq_ff_max.lib``) and a min view
+(``nobeoka_eq_ss_min.lib``, ``nobeoka_eq_ff_min.lib``). Both have the same
+pins and arcs, and their setup and hold arcs are equal. The clock-to-output
+arcs of the max view come from each output's latest path and those of the
+min view from its earliest path. The chip reads them as the late and early
+libraries of the corner and applies no derate to the block's instances::
+
+    read_liberty -corner ss -max nobeoka_eq_ss_max.lib
+    read_liberty -corner ss -min nobeoka_eq_ss_min.lib
+    set_timing_derate -cell_delay -early 1.0 [get_cells BLOCK_INSTANCES]
+    set_timing_derate -cell_delay -late 1.0 [get_cells BLOCK_INSTANCES]
+
+The block's 5% OCV derate is inside the arcs. The chip's own derates stay on
+its cells and nets, the drivers of the block's inputs among them, and its
+propagated clocks reach the block's clock pins. Every arc counts from the
+block's clock pin, so the block's clock latency is inside the arcs.
+
+``write_timing_model`` gives the arcs and the load tables. It sets the
+constraints' derates aside and gives each output one clock-to-output arc,
+from its latest path, so on its own it read up to 23.6 ps better than flat
+timing at the inputs and up to 33.4 ps better in output hold (run 012).
+``make handoff`` therefore fits the tool's model to flat timing of the final
+database, read with its SPEF and the ``func`` constraints, port drivers and
+loads included. Each setup and hold arc, and each clock-to-output table, is
+moved by one offset per port and transition, so that the port's slack
+through the views is 0.5 ps below its flat slack. The clock-to-output arcs
+are fitted to setup in the max view and to hold in the min view. This is a
+calibration against flat timing, and every fitted arc carries the figure by
+which it was moved. The tables keep the tool's dependence on the output
+load. The setup and hold arcs are single values, so they hold for an input
+transition like that of ``BUFx4_ASAP7_75t_R``, the constraints' driver.
+
+The offsets of run 013 (ps), over the rising and falling tables of every
+arc:
+
+.. list-table::
+   :header-rows: 1
+
+   * - arcs
+     - tables
+     - SS
+     - FF
+   * - setup, both views
+     - 858
+     - +15.2 to +24.1
+     - +10.9 to +18.0
+   * - setup of ``rst_n``, ``cfg_rst_n``, ``scan_in[2]``, both views
+     - 8
+     - +238.3 to +285.5
+     - +151.5 to +167.4
+   * - hold, both views
+     - 858
+     - +14.3 to +25.1
+     - +6.1 to +11.9
+   * - clock-to-output, max view
+     - 774
+     - +8.8 to +21.5
+     - +2.7 to +9.6
+   * - clock-to-output, min view
+     - 774
+     - -58.2 to -36.3
+     - -33.0 to -21.6
+
+The hold arcs of ``scan_in[2]`` to ``cfg_clk`` stay as the tool wrote them,
+since the constraints check no hold from ``clk`` to ``cfg_clk``.
+``cfg_rst_n`` has setup arcs to both clocks, and both move by the offset of
+its worse slack, so only that arc is held to flat timing.
+
+``make handoff_check`` reads the views as above in a wrapper and compares
+every port's slack, setup and hold at SS and FF for each transition, with
+flat timing of the hand-off netlist and SPEF in OpenSTA. The model may read
+at most 1 ps better and at most 15 ps worse than flat timing. The fit aims
+0.5 ps below the flat slack, and the two flat timings agreed within 0.01 ps on every port in run 013, so
+a model that reads more than 1 ps better has an arc that no longer belongs
+to the database. The 15 ps bound limits what the chip gives away against
+flat timing on any port to about half the setup uncertainty of ``clk``.
+
+The reset pins and ``scan_in[2]`` are bounded in the block by
+``set_max_delay -ignore_clock_latency`` of 903.5 ps: the resets from the pin
+to the first synchronizer stages, and ``scan_in[2]``, whose ``func`` path
+ends at a ``cfg_clk`` register, as a crossing from ``clk``. Their arcs carry
+these bounds. Each is a setup check against the clock pin whose value is the
+delay from the pin to the first stage plus that stage's setup, without the
+block's clock latency, and the hand-off check compares it with the bound's
+flat slack like any other port. The chip must hold the reset pins low for 8
+cycles and needs no other timing on them. It may leave the arcs of
+``rst_n`` and ``cfg_rst_n`` unused by declaring its paths to them false,
+since the synchronizers take an asynchronous release. Where the chip
+releases a reset from a register of the pin's clock, the arc is the bound.
+There are no hold arcs on these pins, as the block checks no hold on them.
 
 The views are rebuilt from a clean checkout with ``make signoff``, which
 takes every stage from synthesis to the GDS, the ECO round included, and

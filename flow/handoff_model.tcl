@@ -12,23 +12,21 @@ foreach lib $libs {
 }
 read_db $build_dir/final/$design_top.odb
 
-# The model would count the constraints' port driver into every arc, clock
-# pins included, and set_drive 0 does not remove a driving cell. The
-# constraints are therefore read from a copy without set_driving_cell, and
-# the chip adds its own drivers.
-set undriven {}
-foreach sdc $::env(SDC_FILES) {
-  set input [open $sdc r]
-  set text [read $input]
-  close $input
-  set copy $work_dir/[file rootname [file tail $sdc]]_undriven_$corner.sdc
-  set output [open $copy w]
-  puts -nonewline $output [regsub -all -line {^\s*set_driving_cell\M.*$} $text ""]
-  close $output
-  lappend undriven $copy
-}
+# The session reads the hand-off constraints, so that its port delays count
+# from the same reference pins as the chip's. The model would count the port
+# driver into every arc, clock pins included, and set_drive 0 does not remove
+# a driving cell. The drivers are therefore read only after the model is
+# written.
+set sdc_file $handoff_dir/${design_top}_func.sdc
+set input [open $sdc_file r]
+set sdc_text [read $input]
+close $input
+set drivers [regexp -all -inline -line {^\s*set_driving_cell\M.*$} $sdc_text]
+set undriven $work_dir/${design_top}_func_undriven_$corner.sdc
+set output [open $undriven w]
+puts -nonewline $output [regsub -all -line {^\s*set_driving_cell\M.*$} $sdc_text ""]
+close $output
 set ::env(SDC_FILES) $undriven
-set ::clock_tree_built 1
 read_constraints
 read_spef $build_dir/final/$design_top.spef
 report_worst_slack -max -digits 1
@@ -55,7 +53,7 @@ set memory_ports [lsort -unique $memory_ports]
 puts "memory paths: [llength $memories] memories, [llength $memory_ports] ports with a path through one"
 
 # MODEL
-set lib_file $handoff_dir/${design_top}_$corner.lib
+set lib_file $work_dir/${design_top}_${corner}_tool.lib
 write_timing_model -library_name ${design_top}_$corner -cell_name $design_top $lib_file.part
 set input [open $lib_file.part r]
 set text [read $input]
@@ -90,11 +88,7 @@ foreach memory $memories {
   lappend masters [get_property $memory ref_name]
 }
 set note [list \
-  "Timing model of $design_top in the func mode at [string toupper $corner], written by OpenSTA" \
-  "write_timing_model from the final database, its SPEF and the func constraints" \
-  "with propagated clocks and without input driving cells. write_timing_model" \
-  "sets the constraints' derates aside, so the arcs carry no OCV derate and the" \
-  "chip applies its own." \
+  "Timing model of $design_top in the func mode at [string toupper $corner]." \
   "" \
   "The memories ([join [lsort -unique $masters] {, }]) have a typical timing view" \
   "only, which this corner reads as well." \
@@ -121,3 +115,33 @@ puts -nonewline $output $text
 close $output
 file delete $lib_file.part
 puts "model $corner: [llength [get_ports *]] ports written to $lib_file"
+
+# FLAT TIMING
+# The figures that the model's arcs are fitted to, with the port drivers
+# back in place, and the flat clock arrivals at the reference pins. The
+# drivers are RVT buffers, read here for timing only.
+read_liberty $lib_dir/asap7sc7p5t_INVBUF_RVT_[string toupper $corner]_nldm_220122.lib.gz
+foreach line $drivers {
+  eval $line
+}
+set flat_file $work_dir/flat_$corner.txt
+set output [open $flat_file w]
+foreach port [get_ports *] {
+  set slacks {}
+  foreach property {slack_max_rise slack_max_fall slack_min_rise slack_min_fall} {
+    lappend slacks [get_property $port $property]
+  }
+  puts $output "port [get_full_name $port] [get_property $port direction] [join $slacks]"
+}
+set reference_pins {}
+foreach {match pin} [regexp -all -inline {\-reference_pin \[get_pins \{([^\}]*)\}\]} $sdc_text] {
+  lappend reference_pins $pin
+}
+foreach pin [lsort -unique $reference_pins] {
+  set object [get_pins $pin]
+  puts $output [format "reference %s %.4f %.4f" $pin \
+    [get_property $object arrival_max_rise] [get_property $object arrival_min_rise]]
+}
+puts $output "end"
+close $output
+puts "flat $corner: [llength [get_ports *]] ports and [llength [lsort -unique $reference_pins]] reference pins written to $flat_file"

@@ -9,22 +9,19 @@ from pathlib import Path
 
 TOP = "nobeoka_eq"
 WRAPPER = "nobeoka_eq_wrapper"
+INSTANCE = "u_block"
 CORNERS = ("ss", "ff")
 MODES = ("func", "shift")
 SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
 LEF_DIRECTIONS = {"input": "INPUT", "output": "OUTPUT", "inout": "INOUT"}
 OBSTRUCTED_LAYERS = [f"M{index}" for index in range(1, 8)]
 SLACKS = ("setup rise", "setup fall", "hold rise", "hold fall")
+VIEWS = ("max", "min")
 
-# Largest difference allowed between a port's slack through the Liberty
-# model and its flat slack, in ps. write_timing_model sets the constraints'
-# derates aside, so every setup and hold arc holds the block's clock latency
-# without its 5% OCV, and an output has a single clock-to-output arc, from
-# its latest path, for hold as well. On the run 008 database the model read
-# up to 25 ps better than flat timing at the inputs and 33.5 ps better in
-# output hold at SS (18 ps at FF). The tolerance adds a fifth to the largest
-# figure for the clock tree of another database.
-SLACK_TOLERANCE = 40.0
+# Bounds on a port's slack through the models less its flat slack, in ps
+# (integration notes, "Timing models").
+OPTIMISTIC_LIMIT = 1.0
+PESSIMISTIC_LIMIT = 15.0
 
 counts = {"passed": 0, "failed": 0}
 
@@ -286,17 +283,21 @@ def run_sta(log, **settings):
     with open(log, "w") as output:
         status = subprocess.run(["sta", "-no_init", "-no_splash", "-exit", "scripts/check_handoff_timing.tcl"],
                                 env=environment, stdout=output, stderr=subprocess.STDOUT, timeout=1800).returncode
-    results = {"messages": [], "ports": {}, "references": {}, "complete": False}
     if status != 0 or not Path(settings["output"]).exists():
         raise RuntimeError(f"sta ended with status {status}, see {log}")
-    for line in Path(settings["output"]).read_text().splitlines():
+    return read_results(settings["output"])
+
+
+def read_results(path):
+    results = {"messages": [], "ports": {}, "references": {}, "complete": False}
+    for line in Path(path).read_text().splitlines():
         words = line.split(" ", 1)
         if words[0] == "message":
             results["messages"].append(words[1])
         elif words[0] == "port":
             name, direction, *slacks = words[1].split()
             if len(slacks) != len(SLACKS):
-                raise ValueError(f"{settings['output']}: unread line {line!r}")
+                raise ValueError(f"{path}: unread line {line!r}")
             results["ports"][name] = dict(zip(SLACKS, (slack_value(slack) for slack in slacks)), direction=direction)
         elif words[0] == "reference":
             name, late, early = words[1].split()
@@ -304,9 +305,9 @@ def run_sta(log, **settings):
         elif words[0] == "end":
             results["complete"] = True
         else:
-            raise ValueError(f"{settings['output']}: unread line {line!r}")
+            raise ValueError(f"{path}: unread line {line!r}")
     if not results["complete"]:
-        raise RuntimeError(f"{settings['output']} ends early")
+        raise RuntimeError(f"{path} ends early")
     return results
 
 
@@ -324,8 +325,9 @@ def joined_lines(text):
 # one counts from the clock edge at the wrapper port instead, moved by that
 # pin's clock arrival in flat timing: the late arrival for a maximum delay
 # and the early one for a minimum delay, as OpenSTA takes them. The global
-# derates stay and apply to the model's delay arcs and the port drivers, as
-# in the chip. Those of the memories name cells that the wrapper lacks.
+# derates stay for the port drivers. The model's arcs hold the block's own
+# derates, so the block instance takes none, as in the chip. The memories'
+# derates name cells that the wrapper lacks.
 def wrapper_constraints(text, references):
     lines = []
     pattern = re.compile(r"^(set_(input|output)_delay) (\S+) (.*) -reference_pin \[get_pins \{([^}]*)\}\] (.*)$")
@@ -348,6 +350,7 @@ def wrapper_constraints(text, references):
         elif "-reference_pin" in line:
             raise ValueError(f"unread reference pin in: {line}")
         lines.append(line)
+    lines += [f"set_timing_derate -cell_delay -{side} 1.0 [get_cells {INSTANCE}]" for side in ("early", "late")]
     return "\n".join(lines) + "\n"
 
 
@@ -357,37 +360,22 @@ def wrapper_netlist(netlist):
     lines = [f"module {WRAPPER} ({', '.join(names)});"]
     lines += [f"  {direction} {width}{name};" for direction, width, name in declarations]
     connections = ",\n    ".join(f".{name}({name})" for name in names)
-    lines += [f"  {TOP} u_block (\n    {connections});", "endmodule", ""]
+    lines += [f"  {TOP} {INSTANCE} (\n    {connections});", "endmodule", ""]
     return "\n".join(lines)
 
 
 # Ports whose slack the model cannot give. A port held by case analysis has
 # no path, and a clock port carries the block's internal paths in flat
-# timing. A bound by set_max_delay -ignore_clock_latency (the resets, and a
-# port whose paths cross between clk and cfg_clk) counts from the pin
-# without the block's clock latency, while every model arc is a check
-# against the clock pin with that latency inside it.
+# timing.
 def unmatched_ports(sdc_text, liberty):
     reasons = {}
-    port_clocks = {}
     for line in joined_lines(sdc_text):
-        delay = re.match(r"^set_(input|output)_delay .*-clock \[get_clocks \{([^}]*)\}\].* \[get_ports \{([^}]*)\}\]$", line)
-        if delay:
-            port_clocks.setdefault(delay.group(3), set()).add(delay.group(2))
         if line.startswith("set_case_analysis"):
             for name in re.findall(r"get_ports \{([^}]*)\}", line):
                 reasons[name] = "held by case analysis"
-        if line.startswith("set_max_delay") and "-ignore_clock_latency" in line and "get_ports" in line:
-            for name in re.findall(r"get_ports \{([^}]*)\}", line):
-                reasons[name] = "bounded without clock latency"
     for name, pin in liberty.items():
         if pin.get("clock") == "true":
             reasons[name] = "clock port"
-            continue
-        arc_clocks = {related for related, kind in pin["arcs"] if related}
-        if name in port_clocks and arc_clocks - port_clocks[name]:
-            reasons.setdefault(name, f"crosses from {'/'.join(sorted(port_clocks[name]))} "
-                                     f"to {'/'.join(sorted(arc_clocks - port_clocks[name]))}")
     return reasons
 
 
@@ -396,7 +384,8 @@ def compare_slacks(corner, flat, model, unmatched):
         compared = 0
         unconstrained = 0
         outside = []
-        largest = (0.0, None)
+        highest = (float("-inf"), None)
+        lowest = (float("inf"), None)
         for name, values in sorted(flat["ports"].items()):
             if name in unmatched:
                 continue
@@ -414,18 +403,21 @@ def compare_slacks(corner, flat, model, unmatched):
                     continue
                 compared += 1
                 difference = model_slack - flat_slack
-                if abs(difference) > abs(largest[0]):
-                    largest = (difference, f"{name} {slack}")
-                if abs(difference) > SLACK_TOLERANCE:
-                    outside.append(f"{name} {slack} flat {flat_slack:.1f} model {model_slack:.1f} ps")
-        detail = (f"{compared} port transitions within {SLACK_TOLERANCE} ps of flat timing, largest "
-                  f"difference {largest[0]:+.1f} ps ({largest[1]}), {unconstrained} unconstrained in both")
+                if difference > highest[0]:
+                    highest = (difference, f"{name} {slack}")
+                if difference < lowest[0]:
+                    lowest = (difference, f"{name} {slack}")
+                if difference > OPTIMISTIC_LIMIT or difference < -PESSIMISTIC_LIMIT:
+                    outside.append(f"{name} {slack} flat {flat_slack:.2f} model {model_slack:.2f} ps")
+        detail = (f"{compared} port transitions between {-PESSIMISTIC_LIMIT:+.1f} and {OPTIMISTIC_LIMIT:+.1f} ps "
+                  f"of flat timing, model less flat from {lowest[0]:+.2f} ps ({lowest[1]}) "
+                  f"to {highest[0]:+.2f} ps ({highest[1]}), {unconstrained} unconstrained in both")
         if outside:
             detail += f"; {len(outside)} outside: {'; '.join(outside[:4])}"
         report(not outside and compared > 0, f"liberty {corner} {check}", detail)
 
 
-def check_liberty_pins(corner, liberty, ports, sdc_text):
+def check_liberty_pins(label, liberty, ports, sdc_text):
     signal = {name: pin for name, pin in liberty.items() if pin["kind"] == "pin"}
     supplies = {name for name, pin in liberty.items() if pin["kind"] == "pg_pin"}
     wrong = sorted(name for name in set(ports) & set(signal) if signal[name].get("direction") != ports[name])
@@ -435,10 +427,20 @@ def check_liberty_pins(corner, liberty, ports, sdc_text):
     without_arc = sorted(name for name in outputs if not any(kind == "rising_edge" for related, kind in signal.get(name, {"arcs": ()})["arcs"]))
     passed = (set(signal) == set(ports) and supplies == set(SUPPLIES) and not wrong
               and clocks == marked and not without_arc)
-    report(passed, f"liberty {corner} pins against netlist",
+    report(passed, f"liberty {label} pins against netlist",
            f"{len(signal)} pins for {len(ports)} ports, {len(wrong)} with another direction, "
            f"supply pins {sorted(supplies)}, clock pins {marked} for clocks on {clocks}, "
            f"{len(outputs) - len(without_arc)} of {len(outputs)} outputs with a clock-to-output arc")
+
+
+# The two views of a corner differ only in the values of their delay arcs.
+def check_views_agree(corner, views):
+    late, early = views["max"], views["min"]
+    differ = sorted(name for name in set(late) | set(early)
+                    if name not in late or name not in early or late[name]["arcs"] != early[name]["arcs"])
+    report(not differ, f"liberty {corner} max and min arcs",
+           f"{len(late)} and {len(early)} pins, {len(differ)} with other arcs"
+           + (f": {differ[:4]}" if differ else ""))
 
 
 def check_timing(handoff, work, pool, ports):
@@ -452,15 +454,18 @@ def check_timing(handoff, work, pool, ports):
                                      reference_pins=" ".join(references), output=work / f"flat_{corner}.txt")
                  for corner in CORNERS}
     for corner in CORNERS:
-        liberty_file = handoff / f"{TOP}_{corner}.lib"
-        liberty = read_liberty(liberty_file)
-        check_liberty_pins(corner, liberty, ports, sdc_text)
-        unmatched = unmatched_ports(sdc_text, liberty)
+        files = {view: handoff / f"{TOP}_{corner}_{view}.lib" for view in VIEWS}
+        views = {view: read_liberty(path) for view, path in files.items()}
+        for view in VIEWS:
+            check_liberty_pins(f"{corner} {view}", views[view], ports, sdc_text)
+        check_views_agree(corner, views)
+        unmatched = unmatched_ports(sdc_text, views["max"])
         flat = flat_jobs[corner].result()
         wrapper_sdc = work / f"{WRAPPER}_{corner}.sdc"
         wrapper_sdc.write_text(wrapper_constraints(sdc_text, flat["references"]))
-        model = run_sta(work / f"model_{corner}.log", role="model", corner=corner, model=liberty_file,
-                        netlist=work / f"{WRAPPER}.v", top=WRAPPER, sdc=wrapper_sdc, output=work / f"model_{corner}.txt")
+        model = run_sta(work / f"model_{corner}.log", role="model", corner=corner, model_max=files["max"],
+                        model_min=files["min"], netlist=work / f"{WRAPPER}.v", top=WRAPPER, sdc=wrapper_sdc,
+                        output=work / f"model_{corner}.txt")
         messages = flat["messages"] + model["messages"]
         report(not messages, f"liberty {corner} sessions", f"{len(messages)} messages reading the constraints"
                + (f": {messages[0]}" if messages else ""))

@@ -8,7 +8,8 @@ set output [open $::env(CHECK_OUTPUT) w]
 set port_lib [dict get {ss SS ff FF} $corner]
 read_liberty $lib_dir/asap7sc7p5t_INVBUF_RVT_${port_lib}_nldm_220122.lib.gz
 if {$role eq "model"} {
-  read_liberty $::env(CHECK_MODEL)
+  read_liberty -max $::env(CHECK_MODEL_MAX)
+  read_liberty -min $::env(CHECK_MODEL_MIN)
 } else {
   foreach lib [dict get [list ss $slow_libs ff $fast_libs] $corner] {
     read_liberty $lib

@@ -1224,6 +1224,50 @@ module nobeoka_eq_tb;
     fill_mode = FILL_IDLE;
   endtask
 
+  // RUN: COMMIT_RESET
+  task automatic run_commit_reset();
+    int set_a;
+    int set_b;
+    int accepted;
+    int commit_edge_number;
+    int zero_before;
+    set_a = add_set(random_set());
+    set_b = add_set(random_set());
+    store_set(10, set_a);
+    store_set(11, set_b);
+    fill_mode = FILL_STREAM;
+
+    // The commit of set B is sampled at edge n and rst_n from edge n + offset, for the shortest
+    // reset allowed. The reset acts two edges later, when the mark of B's first word has reached
+    // stage offset + 1, so every group of the commit chain is cut once and offset 7 finds it done.
+    for (int offset = 0; offset < 8; offset++) begin
+      use_set(10, set_a);
+      load_set(11);
+      clear_flags();
+      accepted = commits_accepted;
+      @(negedge clk);
+      commit_edge_number = cyc + 3;
+      commit_edge = commit_edge_number;
+      wait_edge(commit_edge_number + offset - 2);
+      core_reset(8);
+      if (commits_accepted != accepted + 1 || active_id != 0) fatal("bench: commit ahead of the reset not taken");
+
+      // zero model from the first word after the reset, nothing left pending
+      zero_before = zero_checked;
+      wait_cycles(LATENCY + 40);
+      if (zero_checked - zero_before < 30) begin
+        fail($sformatf("offset %0d: only %0d words checked under the zero model after the reset", offset, zero_checked - zero_before));
+      end
+      status_expect(S_CORE_RESET, '1, $sformatf("after a reset %0d edges after a commit", offset));
+    end
+
+    // a normal commit after the last reset
+    clear_flags();
+    use_set(11, set_b);
+    wait_cycles(LATENCY + 40);
+    status_expect(S_SHADOW_COMPLETE | shadow_set(11), '1, "after the commit that follows the resets");
+  endtask
+
   // RUN: CORE_RESET_HANDSHAKE
   function automatic int async_req_start();
     return async_busy ? host_req_cyc : async_req_cyc;
@@ -1870,6 +1914,7 @@ module nobeoka_eq_tb;
       "random":               run_random();
       "commit_switch":        run_commit_switch();
       "reset_model":          run_reset_model();
+      "commit_reset":         run_commit_reset();
       "core_reset_handshake": run_core_reset_handshake();
       "load_reset":           run_load_reset();
       "capture_read":         run_capture_read();
