@@ -45,6 +45,7 @@ own_checks:
 	test $$failed -eq 0
 
 # The three worst setup and hold endpoints of each mode and corner, read
-# from the reports of the last sign-off run.
+# from the reports of the last sign-off run. RUN names that run.
 worst_paths:
-	@$(PYTHON_EXE) scripts/worst_paths.py $(SIGNOFF_DIR)/timing
+	@test -n "$(RUN)" || { echo "worst_paths: name the run, as in make worst_paths RUN=013"; exit 1; }
+	@$(PYTHON_EXE) scripts/worst_paths.py $(SIGNOFF_DIR)/timing --run $(RUN)

@@ -323,7 +323,7 @@ uncertainty.
 
 The budgets assume that every input, the clock pins included, is driven by
 ``BUFx4_ASAP7_75t_R`` and that every output drives 5 fF. The Liberty views
-give the arcs for any other drive and load. Every signal port has a port
+give the clock-to-output arcs for other loads (see Timing models). Every signal port has a port
 buffer (run 011). As the interface
 note states, every output changes only after a rising edge of its clock.
 
@@ -600,6 +600,34 @@ as reference pin of the port delays the register clock pin nearest the mean
 arrival, so they are read with the block's netlist and not with the Liberty
 models.
 
+The views are rebuilt from a clean checkout with ``make signoff``, which
+takes every stage from synthesis to the GDS, the ECO round included, and
+runs the sign-off and the project's own checks. It takes several hours.
+``make handoff`` then builds the views from that final database.
+
+Some figures of the views are estimates.
+
+- The memories (``fakeram_256x64`` and ``fakeram7_128x64``) have a typical
+  timing view only, which both corners read. Their cell delays are derated
+  by 10% instead of 5%, and every path that touches a memory is an estimate.
+- The memory power is the figure of their Liberty views plus the listed
+  3.0 mW for each capture memory and 1.5 mW for the model store. The power
+  and the IR drop are estimates for that reason. The activity comes from a
+  simulation without cell delays, which leaves out glitch power.
+- The kit has a single RC extraction rule set, so the SS, TT and FF corners
+  read the same parasitics (72.56 pF of wire at every corner, run 008), and
+  wire delay does not move with the corner.
+- DRC and LVS take the memories as black boxes from their LEF pins. ASAP7
+  has no LVS deck, so LVS traced the metal and vias of the GDS to the cell
+  pins without extracting devices. The DRC deck ran on 49 of the die's 242
+  windows. Its 43,255 markers lie in 17 rules that stock blocks break as
+  well, and sign-off does not judge those rules (run 008).
+
+The scan chains are 16 chains of 257 and 258 elements with 4,113 flops and
+one lockup latch (run 008). Scan stitching writes their order to
+``build/scan_chains.tsv``. A chain of an odd number of flops passes its data
+inverted, and ``scan_out`` is not specified while ``test_mode`` is 0.
+
 Timing models
 -------------
 
@@ -676,10 +704,11 @@ its worse slack, so only that arc is held to flat timing.
 every port's slack, setup and hold at SS and FF for each transition, with
 flat timing of the hand-off netlist and SPEF in OpenSTA. The model may read
 at most 1 ps better and at most 15 ps worse than flat timing. The fit aims
-0.5 ps below the flat slack, and the two flat timings agreed within 0.01 ps on every port in run 013, so
-a model that reads more than 1 ps better has an arc that no longer belongs
-to the database. The 15 ps bound limits what the chip gives away against
-flat timing on any port to about half the setup uncertainty of ``clk``.
+0.5 ps below the flat slack, and the two flat timings gave equal slacks on
+every port, to the sixth decimal of a ps, in run 013, so a model that reads
+more than 1 ps better has an arc that no longer belongs to the database. The
+15 ps bound limits what the chip gives away against flat timing on any port
+to about half the setup uncertainty of ``clk``.
 
 The reset pins and ``scan_in[2]`` are bounded in the block by
 ``set_max_delay -ignore_clock_latency`` of 903.5 ps: the resets from the pin
@@ -694,34 +723,6 @@ cycles and needs no other timing on them. It may leave the arcs of
 since the synchronizers take an asynchronous release. Where the chip
 releases a reset from a register of the pin's clock, the arc is the bound.
 There are no hold arcs on these pins, as the block checks no hold on them.
-
-The views are rebuilt from a clean checkout with ``make signoff``, which
-takes every stage from synthesis to the GDS, the ECO round included, and
-runs the sign-off and the project's own checks. It takes several hours.
-``make handoff`` then builds the views from that final database.
-
-Some figures of the views are estimates.
-
-- The memories (``fakeram_256x64`` and ``fakeram7_128x64``) have a typical
-  timing view only, which both corners read. Their cell delays are derated
-  by 10% instead of 5%, and every path that touches a memory is an estimate.
-- The memory power is the figure of their Liberty views plus the listed
-  3.0 mW for each capture memory and 1.5 mW for the model store. The power
-  and the IR drop are estimates for that reason. The activity comes from a
-  simulation without cell delays, which leaves out glitch power.
-- The kit has a single RC extraction rule set, so the SS, TT and FF corners
-  read the same parasitics (72.56 pF of wire at every corner, run 008), and
-  wire delay does not move with the corner.
-- DRC and LVS take the memories as black boxes from their LEF pins. ASAP7
-  has no LVS deck, so LVS traced the metal and vias of the GDS to the cell
-  pins without extracting devices. The DRC deck ran on 49 of the die's 242
-  windows. Its 43,255 markers lie in 17 rules that stock blocks break as
-  well, and sign-off does not judge those rules (run 008).
-
-The scan chains are 16 chains of 257 and 258 elements with 4,113 flops and
-one lockup latch (run 008). Scan stitching writes their order to
-``build/scan_chains.tsv``. A chain of an odd number of flops passes its data
-inverted, and ``scan_out`` is not specified while ``test_mode`` is 0.
 
 Open items
 ----------

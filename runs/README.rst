@@ -151,6 +151,18 @@ Overflow is the global router's, DRC the detailed router's unless noted. A recor
      - 0 in the router and the deck, 0 open nets
      - 57,196 cells, 49.7%
      - ``012_rebuild.rst``
+   * - 013
+     - 34195f4
+     - release 1.0 rebuilt from an empty build folder, ``SIGNOFF PASS``,
+       every figure equal to run 012's; hand-off models fitted to flat
+       timing on its database (commit 82b92f4)
+     - +3.1
+     - 0
+     - +2.6 (shift +2.6)
+     - 0
+     - 0 in the router and the deck, 0 open nets
+     - 57,196 cells, 49.7%
+     - ``013_models.rst``, ``handoff_check.rst``, ``worst_paths.md``
    * - IR
      - 63db1af
      - static IR on the placed database of run 006

@@ -1,5 +1,5 @@
-Hand-off check on the run 008 final database
-============================================
+Hand-off check
+==============
 
 ``make handoff`` writes the block's views from the final database into
 ``build/handoff/``, and ``make handoff_check`` holds them to each other and to
@@ -9,10 +9,13 @@ timing comparison leaves out, and a summary line. It exits non-zero on any
 failure and on any file, session or line that it cannot read. Both targets
 read their inputs as they stand and build nothing before them.
 
-We ran both on a copy of the final database of run 008 (ODB, GDS and SPEF)::
+Since commit 82b92f4 each corner has a max and a min Liberty view, fitted to
+flat timing (integration notes, "Timing models"), and the check holds every
+port to two-sided bounds. The figures below are from the final database of
+run 013 (``runs/013_models.rst``)::
 
-    make -j2 handoff BUILD=<copy> THREADS=2        3 min 25 s
-    make handoff_check BUILD=<copy>                1 min 6 s
+    make -j2 handoff BUILD=<copy of run 013's final database> THREADS=2
+    make handoff_check BUILD=<the same>
 
 Items
 -----
@@ -39,30 +42,176 @@ Items
    * - ``lef obstructions``
      - M1 to M7 obstructed over the whole outline, and no supply shape under
        an obstruction of its layer
-   * - ``liberty CORNER pins against netlist``
-     - one pin per port with the same direction, ``VDD`` and ``VSS`` as
-       supply pins, the clock pins those of the SDC's clocks, and a
-       clock-to-output arc on every output
+   * - ``liberty CORNER VIEW pins against netlist``
+     - for the max and the min view, one pin per port with the same
+       direction, ``VDD`` and ``VSS`` as supply pins, the clock pins those
+       of the SDC's clocks, and a clock-to-output arc on every output
+   * - ``liberty CORNER max and min arcs``
+     - the two views have the same pins, and each pin the same arcs by
+       related pin and timing type
    * - ``liberty CORNER sessions``
      - no message while the flat and wrapper sessions read their constraints
    * - ``liberty CORNER setup``, ``liberty CORNER hold``
      - for each port and each rising and falling transition, the slack
-       through the Liberty model lies within 40 ps of the flat slack
+       through the two views, less the flat slack, lies between -15 ps and
+       +1 ps
    * - ``sdc func``, ``sdc shift``
      - the file reads on ``nobeoka_eq.v`` without any message and sources
        no other file
 
 The flat timing reads ``nobeoka_eq.v``, the corner's SPEF and
 ``nobeoka_eq_func.sdc`` in OpenSTA. The model timing reads a wrapper netlist
-that instantiates ``nobeoka_eq`` as a Liberty cell, with the same
-constraints at the wrapper ports. Their port delays count from a register
-clock pin inside the block, so each delay is moved by that pin's flat clock
-arrival, late for a maximum delay and early for a minimum one. The wrapper
-keeps the global 5% derates, which apply to the model's clock-to-output
-arcs and to the port drivers as they would in the chip.
+that instantiates ``nobeoka_eq`` as a Liberty cell, with the max view read
+by ``read_liberty -max`` and the min view by ``read_liberty -min``, and with
+the same constraints at the wrapper ports. Their port delays count from a
+register clock pin inside the block, so each delay is moved by that pin's
+flat clock arrival, late for a maximum delay and early for a minimum one.
+The wrapper keeps the global 5% derates for the port drivers and sets the
+block instance's cell derate to 1.0, as the chip does.
 
-Model against flat timing
--------------------------
+Models against flat timing
+--------------------------
+
+``make handoff`` writes the tool's model (``write_timing_model``) and the
+flat port slacks of the database in one OpenROAD session per corner, then
+measures the tool's model in the wrapper, moves each arc by its port's
+offset and reads the fitted views back (``flow/handoff_fit.py``). The table
+gives the model's slack less the flat slack on the run 013 database, over
+all compared port transitions, for the tool's model read as the chip now
+reads it and for the fitted views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ports and check
+     - tool's model (ps)
+     - fitted views (ps)
+   * - SS
+     - inputs, setup
+     - +14.7 to +23.6
+     - -0.50
+   * - SS
+     - ``rst_n``, ``cfg_rst_n``, ``scan_in[2]``, setup
+     - +237.7 to +285.0
+     - -0.50
+   * - SS
+     - inputs, hold
+     - +13.8 to +24.6
+     - -0.50
+   * - SS
+     - outputs, setup
+     - +8.3 to +21.0
+     - -0.50
+   * - SS
+     - outputs, hold
+     - +35.8 to +57.7
+     - -0.50
+   * - FF
+     - inputs, setup
+     - +10.4 to +17.5
+     - -0.50
+   * - FF
+     - ``rst_n``, ``cfg_rst_n``, ``scan_in[2]``, setup
+     - +151.0 to +166.9
+     - -0.50
+   * - FF
+     - inputs, hold
+     - +5.6 to +11.4
+     - -0.50
+   * - FF
+     - outputs, setup
+     - +2.2 to +9.1
+     - -0.50
+   * - FF
+     - outputs, hold
+     - +21.1 to +32.5
+     - -0.50
+
+The tool's model leaves out the 5% derates and holds the block's clock
+latency in every check. Without the chip's derate on its clock-to-output
+arcs, it also reads better in output setup, and its single clock-to-output
+arc, from the latest path, reads up to 57.7 ps better in output hold. The
+fit moves each arc by exactly the offset above plus 0.5 ps. The flat port
+slacks of the fitting session (the database in OpenROAD) and of the check
+(the hand-off netlist in OpenSTA) were equal on every port to the sixth
+decimal of a ps, so every compared port reads 0.50 ps below flat timing.
+
+The tables keep the tool's load dependence, so the fit holds exactly only at
+the constraints' 5 fF output load and ``BUFx4_ASAP7_75t_R`` input drive. The
+check compares no other load or drive.
+
+Passing run
+-----------
+
+::
+
+    PASS liberty ss max pins against netlist: 823 pins for 823 ports, 0 with another direction, supply pins ['VDD', 'VSS'], clock pins ['cfg_clk', 'clk'] for clocks on ['cfg_clk', 'clk'], 387 of 387 outputs with a clock-to-output arc
+    PASS liberty ss min pins against netlist: 823 pins for 823 ports, 0 with another direction, supply pins ['VDD', 'VSS'], clock pins ['cfg_clk', 'clk'] for clocks on ['cfg_clk', 'clk'], 387 of 387 outputs with a clock-to-output arc
+    PASS liberty ss max and min arcs: 825 and 825 pins, 0 with other arcs
+    PASS liberty ss setup: 1638 port transitions between -15.0 and +1.0 ps of flat timing, model less flat from -0.50 ps (cfg_wdata[10] setup rise) to -0.50 ps (cfg_rdata[14] setup fall), 0 unconstrained in both
+    PASS liberty ss hold: 1632 port transitions between -15.0 and +1.0 ps of flat timing, model less flat from -0.50 ps (ft_in_data[194] hold rise) to -0.50 ps (dec_symbol[2] hold rise), 6 unconstrained in both
+    NOT CHECKED liberty ss: cfg_clk (clock port), clk (clock port), scan_en (held by case analysis), test_mode (held by case analysis)
+    PASS liberty ff setup: 1638 port transitions between -15.0 and +1.0 ps of flat timing, model less flat from -0.50 ps (cfg_rdata[10] setup rise) to -0.50 ps (cfg_addr[3] setup rise), 0 unconstrained in both
+    PASS liberty ff hold: 1632 port transitions between -15.0 and +1.0 ps of flat timing, model less flat from -0.50 ps (dec_symbol[8] hold fall) to -0.50 ps (smp_data[67] hold rise), 6 unconstrained in both
+    handoff_check: 21 passed, 0 failed
+
+The six unconstrained hold transitions are those of ``rst_n``, ``cfg_rst_n``
+and ``scan_in[2]``, whose hold the constraints do not check.
+
+Bad inputs
+----------
+
+Two copies of the run 013 hand-off folder were checked, each with one arc
+changed by a short script.
+
+- The SS max view's setup arc of ``smp_data[5]``, rising, lowered by 2.5 ps
+  (``-109.8079`` to ``-112.3079``), which makes the model 2.0 ps optimistic.
+  One item failed and the check exited 1::
+
+    FAIL liberty ss setup: 1638 port transitions between -15.0 and +1.0 ps of flat timing, model less flat from -0.50 ps (cfg_wdata[10] setup rise) to +2.00 ps (smp_data[5] setup rise), 0 unconstrained in both; 1 outside: smp_data[5] setup rise flat 365.69 model 367.69 ps
+    handoff_check: 20 passed, 1 failed
+
+- The FF min view's clock-to-output table of ``dec_soft[3]``, rising,
+  lowered by 19.5 ps at every load, which makes its hold 20.0 ps
+  pessimistic. One item failed and the check exited 1::
+
+    FAIL liberty ff hold: 1632 port transitions between -15.0 and +1.0 ps of flat timing, model less flat from -20.00 ps (dec_soft[3] hold rise) to -0.50 ps (smp_data[67] hold rise), 6 unconstrained in both; 1 outside: dec_soft[3] hold rise flat 134.37 model 114.37 ps
+    handoff_check: 20 passed, 1 failed
+
+The bad inputs of run 008 (a LEF pin moved, a constraint naming a missing
+port, an SDC that sources another file) are below, under Run 008.
+
+Not checked
+-----------
+
+- ``clk`` and ``cfg_clk`` carry the block's internal paths in flat timing,
+  and ``test_mode`` and ``scan_en`` are held by case analysis, so their
+  slacks are not compared.
+- ``cfg_rst_n`` has setup arcs to ``clk`` and ``cfg_clk``. Both are moved by
+  the offset of its worse slack, and the other arc is not compared.
+- The hold arcs of ``scan_in[2]`` to ``cfg_clk`` keep the tool's figures,
+  since flat timing checks no hold from ``clk`` to ``cfg_clk``.
+- Only the constraints' drive and load are compared. The clock tree path
+  arcs and the pin capacitances of the models are not compared with flat
+  figures.
+- There is no Liberty model of the ``shift`` mode, so shift timing through
+  the models is not compared.
+- The SPEF files are copies of the final extraction and are not read by
+  the check. The netlists are not compared with the database beyond their
+  port lists.
+- The M8 supply shapes have no pin datatype in the GDS, so they are held to
+  the drawn straps. The M8 and M9 obstructions are checked only for overlap
+  with the supply pins.
+- The GDS and the netlists are judged by sign-off (DRC, LVS, equivalence),
+  not here.
+
+Run 008
+-------
+
+The views of releases up to 1.0 had one Liberty view a corner, compared
+within 40 ps either way. ``make -j2 handoff THREADS=2`` took 3 min 25 s and
+``make handoff_check`` 1 min 6 s on a copy of the run 008 database.
 
 ``write_timing_model`` sets the constraints' derates aside. Every setup and
 hold arc therefore holds the block's clock latency without its OCV derate,
@@ -101,9 +250,6 @@ within 3.2 ps, which places the input gap on the derates alone. The tolerance
 is 40 ps, the largest difference of 33.5 ps (``cfg_ack`` hold at SS) with
 about a fifth on top for the clock tree of another database.
 
-Passing run
------------
-
 ::
 
     PASS lef signal pins against gds: 823 of 823 pins equal in layer and box to the labelled GDS pin shapes
@@ -119,9 +265,6 @@ Passing run
 
 The flat session gives a setup WNS of +6.6 ps at SS, the figure of the run
 008 sign-off.
-
-Bad inputs
-----------
 
 Two copies of the hand-off folder were checked with one defect each set.
 
@@ -145,30 +288,6 @@ Two copies of the hand-off folder were checked with one defect each set.
 The rising transition alone carries the Liberty defect. A first version of
 the check compared each port's worst slack only, and the falling arc hid
 it, so the check now compares both transitions.
-
-Not checked
------------
-
-- Seven ports are left out of the slack comparison, each named in the
-  ``NOT CHECKED`` line. ``clk`` and ``cfg_clk`` carry the block's internal
-  paths in flat timing. ``test_mode`` and ``scan_en`` are held by case
-  analysis. ``rst_n``, ``cfg_rst_n`` and ``scan_in[2]`` are bounded by
-  ``set_max_delay -ignore_clock_latency`` in the block, while the model
-  gives them ordinary setup arcs that include the block's clock latency.
-  Their model slack is about 235 ps (resets) and 305 ps (``scan_in[2]``)
-  better than the flat bound at SS.
-- There is no Liberty model of the ``shift`` mode, so shift timing through
-  the models is not compared.
-- The clock tree path arcs and the pin capacitances of the models are not
-  compared with flat figures.
-- The SPEF files are copies of the final extraction and are not read by
-  the check. The netlists are not compared with the database beyond their
-  port lists.
-- The M8 supply shapes have no pin datatype in the GDS, so they are held to
-  the drawn straps. The M8 and M9 obstructions are checked only for overlap
-  with the supply pins.
-- The GDS and the netlists are judged by sign-off (DRC, LVS, equivalence),
-  not here.
 
 Run 010
 -------

@@ -12,8 +12,8 @@ macros, about 50,000 cells at four channels.
 
 ![Routed layout](runs/routed.png)
 
-The routed block of run 011 after its ECO (run 012 rebuilt it with the same
-figures): memories in the four corners and beside the model store at the
+The routed block after its ECO, drawn from run 011's database and again from
+run 013's, which gave the same picture byte for byte: memories in the four corners and beside the model store at the
 south-west, the eight datapath stripes between them,
 signal wiring on M2 to M7.
 
@@ -46,8 +46,9 @@ a line `N passed, N failed`. `.ci/run` installs what it needs and calls it.
 | `make signoff` | the final block, the project's own checks and the whole `signoff run --record` |
 | `make signoff_release` | `signoff run --release` into `build/signoff/release`, after a recorded run |
 | `make own_checks` | layout checks on every stage, scan shift, four-state and feedthrough simulations |
-| `make handoff` | `build/handoff/`: GDS, LEF, Liberty at SS and FF, netlists, SPEF and both SDCs of the final block |
+| `make handoff` | `build/handoff/`: GDS, LEF, max and min Liberty views at SS and FF fitted to flat timing, netlists, SPEF and both SDCs of the final block |
 | `make handoff_check` | the hand-off views against each other and against flat timing |
+| `make worst_paths RUN=N` | a table of the three worst setup and hold endpoints of each mode and corner, from the last sign-off run's reports |
 | `make ir` | a design-time IR estimate on the placed database (an upper bound, and the bump feed points for sign-off) |
 | `python3 model/gen_vectors.py` | the vectors in `tests/cases` |
 
@@ -99,7 +100,7 @@ one build folder.
 | routing and decks | no marker, no open | 0 router markers, 0 deck markers beyond the stock rules (43,496 stock markers, not judged), 0 open nets | run 012, sign-off |
 | bench | every run passes | 11 of 11 | sign-off bench check |
 | coverage | 90% lines and branches | 100% lines, 99.0% branches | sign-off coverage check |
-| mutants | 85% of 30, 70% of 20 in control | 100%, 95.0% | sign-off mutants check |
+| mutants | 85% of 30, 70% of 20 in control | 100%, 95.0% (one survivor, see Known weaknesses) | sign-off mutants check |
 
 ## Release
 
@@ -152,9 +153,31 @@ Closed:
 - one `make signoff` of the release's build inputs from an empty build
   folder to `SIGNOFF PASS` (run 012, `runs/012_rebuild.rst`)
 
-Open: nothing.
+Open:
+
+- release 1.0.1 (commit 82b92f4): hand-off models fitted to flat timing in
+  max and min views, the hand-off check's two-sided bounds, bench run
+  `commit_reset` and the worst-path table. On run 013's database (a clean
+  rebuild of release 1.0, `runs/013_models.rst`) the views passed the check
+  21 of 21 with every port 0.50 ps below flat timing. Its own clean-checkout
+  `make signoff` (run 014) has not ended yet.
 
 Known weaknesses, left as they are:
+
+- one control mutant survives (`rtl/eq_model_regs.sv:75`, the core reset
+  no longer clearing the commit mark chain), 19 of 20 in control against a
+  bar of 70%. A core reset of the allowed length (8 cycles, `test_mode` = 0)
+  empties the chain on its own edges, so no input sequence within the
+  interface note tells the two apart. Bench run `commit_reset` checks that
+  case and passes on both. The two differ only after a 1 to 6 cycle reset in
+  test mode, whose outcome the interface note does not give (design review,
+  "Mutant survivor").
+- the hand-off models are fitted at the constraints' input drive and 5 fF
+  output load. The clock-to-output tables keep the tool's load slope, and
+  the setup and hold arcs are single values. `cfg_rst_n` has setup arcs to
+  both clocks, of which only the one of its worse slack is held to flat
+  timing, and the hold arcs of `scan_in[2]` to `cfg_clk` keep the tool's
+  figures, since flat timing checks no hold there.
 
 - the gated branches of the `clk` tree stay on the tree builder's own gate
   tree, 17 ps early to 8 ps late at SS after routing in run 010; two trials
