@@ -12,8 +12,10 @@ cf2453c) and its whole sign-off run, and figures marked run 011 from the
 closing run (commit abaa5de), which signed off with ``SIGNOFF PASS`` and is
 the database of release 1.0. Run 012 (commit 562d314, the release's build
 inputs) rebuilt that database from an empty build folder in one ``make
-signoff`` and gave every run 011 figure again. The pin map and the outline
-are the same in these runs. The other figures are requirements of the specification or
+signoff`` and gave every run 011 figure again, as did runs 013 (release 1.0)
+and 014 (release 1.0.1). Figures marked run 013 come from the timing models
+fitted on that run's database. The pin map and the outline are the same in
+these runs. The other figures are requirements of the specification or
 settings of the flow.
 
 Outline
@@ -727,7 +729,7 @@ There are no hold arcs on these pins, as the block checks no hold on them.
 Open items
 ----------
 
-The whole sign-off of run 011 ended ``SIGNOFF PASS``, as did run 012's,
-its rebuild from an empty build folder in one ``make signoff``, and nothing
-is pending. The views of release 1.0 are built from its final database. The
+The whole sign-off of run 014, release 1.0.1 built from a clean checkout,
+ended ``SIGNOFF PASS``, and nothing is pending. The views of release 1.0.1
+are built from its final database, whose layout equals release 1.0's. The
 thinnest margin is hold at FF, +2.6 ps in both modes.

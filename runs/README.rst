@@ -163,6 +163,18 @@ Overflow is the global router's, DRC the detailed router's unless noted. A recor
      - 0 in the router and the deck, 0 open nets
      - 57,196 cells, 49.7%
      - ``013_models.rst``, ``handoff_check.rst``, ``worst_paths.md``
+   * - 014
+     - 82b92f4
+     - release 1.0.1 from a clean checkout, ``SIGNOFF PASS`` and the
+       release run, hand-off views 21 of 21, GDS equal to run 013's apart
+       from time stamps
+     - +3.1
+     - 0
+     - +2.6 (shift +2.6)
+     - 0
+     - 0 in the router and the deck, 0 open nets
+     - 57,196 cells, 49.7%
+     - ``014_release.rst``
    * - IR
      - 63db1af
      - static IR on the placed database of run 006

@@ -206,6 +206,14 @@ Not checked
 - The GDS and the netlists are judged by sign-off (DRC, LVS, equivalence),
   not here.
 
+Run 014
+-------
+
+On release 1.0.1 from a clean checkout (commit 82b92f4), ``make -j2 handoff
+THREADS=2`` (3 min 9 s) and ``make handoff_check`` (60 s) passed 21 of 21
+items with the lines above, and the four Liberty views equal run 013's byte
+for byte.
+
 Run 008
 -------
 
