@@ -120,20 +120,22 @@ constraints, flow and layout are those of release 1.0. It changes:
   than flat timing, in setup and hold at SS and FF for each transition,
   and the two views' arcs compared (21 items)
 - the bench: run `commit_reset`, a core reset at each stage of a commit in
-  flight
-- the records: `make worst_paths` and `runs/worst_paths.md`, the routed
-  picture drawn again, the design review's R3 row and its survivor note
+  flight, with the design review's R3 row and its survivor note
+- `make worst_paths`, a table of sign-off's worst endpoints
 
 Run 014 built commit 82b92f4 from a clean checkout with an empty build
 folder: `make signoff` ended `SIGNOFF PASS` (28 passed), `make
-signoff_release` ended `SIGNOFF PASS` (29 passed, the record's 18 figures among them, nothing open), and `make handoff` and
-`make handoff_check` passed 21 of 21. Its GDS equals run 013's, a clean
+signoff_release` ended `SIGNOFF PASS` (29 passed, the record's 18 figures
+among them, nothing open), and `make handoff` and `make handoff_check`
+passed 21 of 21. Its GDS equals run 013's, a clean
 rebuild of release 1.0's commit, record by record apart from the time
 stamps of the stream run (`scripts/compare_gds.py`), and KLayout's `strmcmp`
 found no difference between the two layouts. The final database, DEF and
-netlist of the two runs are equal byte for byte. Commits after 82b92f4
-change records and `scripts/worst_paths.py` and add `scripts/compare_gds.py`,
-none of which `make signoff` reads.
+netlist of the two runs are equal byte for byte. The commits after 82b92f4
+hold the records of runs 013 and 014 (`runs/worst_paths.md` among them), a
+run label for `make worst_paths` and `scripts/compare_gds.py`, none of which
+`make signoff` reads. The routed picture was drawn again from run 013's
+database and came out equal to the committed one.
 
 Release 1.0 is commit 34195f4, tagged `v1.0`. Its design, constraints and
 flow are those of commit abaa5de, on which run 011 ran; the tagged commit
