@@ -85,7 +85,10 @@ $(eval $(call stage,route,routed,$(SDC_FILES),$(BUILD)/global_route.odb,ROUTING 
 # ECO
 # A round of repair on the routed database against its extraction, taken as
 # the final database with FINAL_SOURCE=eco.
-$(BUILD)/routed.spef: $(BUILD)/routed.odb $(FLOW)/extract.tcl
+$(STAMPS)/extract_routed.sha: FORCE
+	@$(STAMP) $(COMMON) $(FLOW)/extract.tcl -- "$(OPENROAD_VERSION)" $(call settings,DESIGN PLATFORM CELLS)
+
+$(BUILD)/routed.spef: $(STAMPS)/extract_routed.sha $(BUILD)/routed.odb
 	EXTRACT_STAGE=routed $(OPENROAD) $(FLOW)/extract.tcl > $(BUILD)/logs/extract_routed.log 2>&1 \
 	  || { grep -E 'FLOW ERROR|Error|ERROR' $(BUILD)/logs/extract_routed.log | tail -20; exit 1; }
 $(eval $(call stage,eco,eco_repair,$(FLOW)/clock_report.tcl $(SDC_FILES),$(BUILD)/routed.odb $(BUILD)/routed.spef,ROUTING CLOCK TREE REPAIR ECO))
@@ -143,3 +146,4 @@ include layout.mk
 include gatesim.mk
 include signoff.mk
 include handoff.mk
+include eco.mk

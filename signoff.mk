@@ -10,9 +10,10 @@ SIGNOFF_JOBS ?= $(THREADS)
 # database is read with the final SPEF, since the final one adds fill only.
 LAYOUT_STAGES := placed:placed cts:cts_shift routed:routed
 
-.PHONY: signoff signoff_run signoff_release own_checks worst_paths
-signoff: final
-	@$(MAKE) --no-print-directory own_checks signoff_run
+.PHONY: signoff signoff_run signoff_release own_checks worst_paths power_split
+# Release 1.0 first, then its power ECO (eco.mk), each at its own figures.
+signoff: final eco_final eco_rtl eco_synth
+	@$(MAKE) --no-print-directory own_checks signoff_run eco_own_checks eco_signoff_run
 
 # A whole run records its figures in runs/signoff.csv.
 SIGNOFF_FLAGS ?= --record
@@ -49,3 +50,12 @@ own_checks:
 worst_paths:
 	@test -n "$(RUN)" || { echo "worst_paths: name the run, as in make worst_paths RUN=013"; exit 1; }
 	@$(PYTHON_EXE) scripts/worst_paths.py $(SIGNOFF_DIR)/timing --run $(RUN)
+
+# The power of a sign-off run split by instance group, with the estimated
+# saving of gated SRAM clocks, from the run's own power inputs.
+power_split:
+	@mkdir -p $(BUILD)/power_split
+	SIGNOFF_DIR=$(SIGNOFF_DIR) POWER_SPLIT_DIR=$(BUILD)/power_split \
+	  openroad -no_init -exit -threads $(THREADS) scripts/power_split.tcl > $(BUILD)/power_split/power_split.log 2>&1 \
+	  || { tail -3 $(BUILD)/power_split/power_split.log; exit 1; }
+	@sed -n '/^TOTAL AGAINST/,$$p' $(BUILD)/power_split/power_split.log

@@ -255,6 +255,9 @@ Clocks, resets and test
   through a lockup latch. No chain ends on a synchronizer's first stage.
 - Memories, clock gates and synchronizers are instantiated behind wrappers
   (``eq_sram_*``, ``eq_clock_gate``, ``eq_sync``).
+- From release 1.1 each memory wrapper also gates its memory's clock with
+  an ``eq_memory_clock_gate``, opened by the memory's enable and by
+  ``scan_en``. The memory's ``ce_in`` is still driven by the same enable.
 
 Modes and constraints
 ---------------------
@@ -393,6 +396,22 @@ keep that structure, for these reasons.
 The clock tree stage reports every gated branch's mean arrival against the
 mean of all ``clk`` registers at SS (``build/reports/cts.gated_branches.rpt``).
 
+Release 1.1 gates the memory clocks, because a memory's clock pin draws its
+internal power on every edge whether or not the memory is enabled. The
+change is an ECO on release 1.0's final database (``eco.mk``).
+
+- Each memory pin is driven by an ``ICGx8DC`` gate in the pin channel beside
+  it. An ``ICGx1`` would give the 25 fF pin far more than the 60 ps slew
+  limit.
+- The gate takes its clock from the net that fed the memory's leaf buffer,
+  one level above the leaf. Its delay then takes the place of the leaf
+  buffer's, and the memory pins arrive a little earlier than in release 1.0,
+  which the memory inputs' hold at FF needs.
+- A leaf that lost its memory pin drives 25 fF less. Its buffer is resized
+  in place to the size that brings its registers' mean arrival nearest
+  release 1.0's at SS and FF.
+- In ``shift`` the gates are open, since ``scan_en`` is their test enable.
+
 In ``shift`` the tester drives one clock into both pins, so every path
 between a ``cfg_clk`` register and a ``clk`` register becomes a
 same-clock path with a hold check. These are the functional crossings (48
@@ -421,6 +440,8 @@ mean arrival.
   and FF against the 5 ps repair margin, falls. Hold repair in ``shift``
   mends the individual paths that remain.
 - The ECO repeats both steps on the routed block's extraction.
+- The power ECO of release 1.1 runs the shift session again but only adds
+  delay buffers, so that no cell of release 1.0 is removed.
 
 RTL freeze
 ----------

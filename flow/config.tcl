@@ -158,3 +158,9 @@ foreach flavour {L SL} {
 # ECO
 set eco_setup_margin 5                  ;# ps
 set eco_hold_margin 5                   ;# ps
+
+# POWER ECO
+# The memory clock gate of release 1.1, and the leaf buffers that may take
+# the place of a leaf buffer that lost its memory pin.
+set memory_gate_cell ICGx8DC_ASAP7_75t_L
+set leaf_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}

@@ -175,6 +175,17 @@ Overflow is the global router's, DRC the detailed router's unless noted. A recor
      - 0 in the router and the deck, 0 open nets
      - 57,196 cells, 49.7%
      - ``014_release.rst``
+   * - 015
+     - 82b92f4
+     - power of run 014's sign-off inputs split by instance group (54.24
+       mW reproduced), gated SRAM clocks estimated to save 14.9 mW
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``015_power_split.rst``
    * - IR
      - 63db1af
      - static IR on the placed database of run 006
