@@ -131,3 +131,16 @@ eco_own_checks:
 	done; \
 	echo "ECO own checks: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# CLOCK REPORTS
+# The clock summary of the power ECO stages on release 1.0's final database
+# and on the ECO's, each with its own extraction.
+.PHONY: eco_clock_report
+eco_clock_report:
+	@mkdir -p $(POWER)/logs
+	@for pair in release_1_0:$(FINAL) release_1_1:$(POWER_FINAL); do label=$${pair%%:*}; base=$${pair#*:}; \
+	  POWER_CLOCKS_LABEL=$$label POWER_CLOCKS_DB=$$base.odb POWER_CLOCKS_SPEF=$$base.spef BUILD_DIR=$(POWER) \
+	    $(OPENROAD) $(FLOW)/power_clocks.tcl > $(POWER)/logs/clocks_$$label.log 2>&1 \
+	    || { grep -E 'FLOW ERROR|Error|ERROR' $(POWER)/logs/clocks_$$label.log | tail -5; exit 1; }; \
+	  grep -E '^(clock|memory) ' $(POWER)/logs/clocks_$$label.log; \
+	done

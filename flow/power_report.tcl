@@ -151,3 +151,30 @@ proc report_clock_summary {label memories} {
   }
   close $file
 }
+
+# MEMORY PATHS
+# Worst slack of each memory's input checks and read paths, setup at SS and
+# hold at FF.
+proc report_memory_paths {label memories} {
+  global report_dir
+  set file [open $report_dir/$label.memory_paths.rpt w]
+  foreach memory $memories {
+    set name [$memory getName]
+    set slacks {}
+    foreach {what direction pins delay corner} [list \
+        "input setup SS" -to [get_pins $name/*] max slow \
+        "input hold FF" -to [get_pins $name/*] min fast \
+        "read setup SS" -from [get_pins $name/clk] max slow \
+        "read hold FF" -from [get_pins $name/clk] min fast] {
+      set path [find_timing_paths $direction $pins -path_delay $delay -corner $corner -group_path_count 1]
+      if {$path eq ""} {
+        flow_fail "no $what path at $name"
+      }
+      lappend slacks [format "%s %.1f ps" $what [get_property $path slack]]
+    }
+    set line "memory $label: $name [join $slacks {, }]"
+    puts $line
+    puts $file $line
+  }
+  close $file
+}
