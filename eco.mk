@@ -144,3 +144,12 @@ eco_clock_report:
 	    || { grep -E 'FLOW ERROR|Error|ERROR' $(POWER)/logs/clocks_$$label.log | tail -5; exit 1; }; \
 	  grep -E '^(clock|memory) ' $(POWER)/logs/clocks_$$label.log; \
 	done
+
+# HAND-OFF
+# Release 1.0's hand-off rules on the ECO's final database.
+.PHONY: eco_handoff eco_handoff_check
+eco_handoff:
+	@$(MAKE) --no-print-directory handoff BUILD=$(POWER)
+
+eco_handoff_check:
+	@$(MAKE) --no-print-directory handoff_check BUILD=$(POWER)

@@ -726,10 +726,43 @@ since the synchronizers take an asynchronous release. Where the chip
 releases a reset from a register of the pin's clock, the arc is the bound.
 There are no hold arcs on these pins, as the block checks no hold on them.
 
+Release 1.1
+-----------
+
+Release 1.1 gates the clocks of the five memories and changes nothing that
+the chip connects to. Pins, outline, grid, constraints, port budgets and
+the scan chains are release 1.0's, and the layout is release 1.0's with 47
+cells added and 7 resized in place (run 016, the ECO's sign-off). Its views
+come from ``make eco_handoff`` into ``build/power/handoff/`` and must be
+used in place of release 1.0's, because the timing arcs moved.
+
+- Each memory clock pin is driven by a gate of its own, opened by the
+  memory's enable and held open by ``scan_en``. A memory that is not
+  accessed sees no clock edge, and its read data then holds its last value
+  where release 1.0's model went unknown. The block reads a memory's data
+  only in the cycle after a read, so no output changes.
+- Power at SS on the bench's workload falls from 54.24 mW to 39.34 mW per
+  slice, of which 14.15 mW is the memories with the listed 13.5 mW. For the
+  48 slices of the chip that is about 1.89 W against 2.60 W.
+- The mean ``clk`` arrival at the port registers moved by at most 0.5 ps
+  (274.3 ps at SS for the input registers, 271.9 ps for the output ones),
+  so the chip's clock balance needs no change. Every port register lies
+  within 21.7 ps of the mean at SS.
+- In ``shift`` the ``cfg_clk`` registers arrive 13.6 ps after the ``clk``
+  registers on the crossings at SS and 3.0 ps at FF (14.2 and 3.5 ps in
+  release 1.0). The ``cfg_clk`` delay chain was not changed.
+- The thinnest margin is now setup at SS, +1.2 ps. Hold at FF is +4.3 ps in
+  both modes. The static drop is 1.60% on the worse rail.
+- The fitted models of release 1.1 read every compared port 0.50 ps below
+  flat timing, as in release 1.0.1 (``make eco_handoff_check``, 21 of 21).
+
 Open items
 ----------
 
 The whole sign-off of run 014, release 1.0.1 built from a clean checkout,
-ended ``SIGNOFF PASS``, and nothing is pending. The views of release 1.0.1
-are built from its final database, whose layout equals release 1.0's. The
-thinnest margin is hold at FF, +2.6 ps in both modes.
+ended ``SIGNOFF PASS``, and nothing is pending. Release 1.1's ECO signed off
+with ``SIGNOFF PASS`` on a copy of run 014's build folder (run 016). A clean
+build of both releases in one ``make signoff`` has not yet been recorded.
+The views of release 1.0.1 are built from its final database, whose layout
+equals release 1.0's, and its thinnest margin is hold at FF, +2.6 ps in
+both modes.

@@ -186,6 +186,18 @@ Overflow is the global router's, DRC the detailed router's unless noted. A recor
      -
      -
      - ``015_power_split.rst``
+   * - 016
+     - c6b8ed8
+     - release 1.1's memory clock gate ECO on run 014's final database,
+       ``SIGNOFF PASS`` with ``nobeoka_eq_power.toml``, 39.34 mW at SS,
+       hand-off views 21 of 21
+     - +1.2
+     - 0
+     - +4.3 (shift +4.3)
+     - 0
+     - 0 in the router and the deck, 0 open nets
+     - 57,243 cells, 49.7%
+     - ``016_power_eco.rst``, ``routed_power_eco.png``
    * - IR
      - 63db1af
      - static IR on the placed database of run 006

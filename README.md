@@ -10,12 +10,13 @@ samples and soft values for retraining, and carries the neighbouring lane's
 256-bit bus from north to south. It is built flat on ASAP7 with five SRAM
 macros, about 50,000 cells at four channels.
 
-![Routed layout](runs/routed.png)
+![Routed layout](runs/routed_power_eco.png)
 
-The routed block after its ECO, drawn from run 011's database and again from
-run 013's, which gave the same picture byte for byte: memories in the four
-corners and beside the model store at the south-west, the eight datapath
-stripes between them, signal wiring on M2 to M7.
+The routed block of release 1.1 (run 016): memories in the four corners and
+beside the model store at the south-west, the eight datapath stripes between
+them, signal wiring on M2 to M7. The five memory clock gates stand in the
+pin channels beside the memories' clock pins. Release 1.0's picture,
+`runs/routed.png`, differs from it by a few wires only.
 
 The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, chip integration is described in `doc/integration.rst`,
@@ -30,7 +31,9 @@ It runs the sign-off checks `lock`, `design`, `bench`, `coverage` and
 match their generator, the flow through scan stitching (which stops on an
 unconstrained endpoint, a constraint that matches nothing, an illegal memory
 placement or an unconnected supply), `signoff run --early` on the stitched
-database, and the floorplan check `scripts/check_floorplan.tcl`. It ends with
+database, and the floorplan check `scripts/check_floorplan.tcl`. It also
+applies release 1.1's RTL patch (`make eco_rtl`) and runs `lock`, `design`
+and `bench` with `signoff/nobeoka_eq_power.toml`. It ends with
 a line `N passed, N failed`. `.ci/run` installs what it needs and calls it.
 
 ## Building
@@ -43,11 +46,17 @@ a line `N passed, N failed`. `.ci/run` installs what it needs and calls it.
 | `make grt`, `make route` | `build/global_route.odb`, then `build/routed.odb` |
 | `make eco` | `build/eco.odb`: repair in `func` and in `shift` on the routed block's extraction, then global and detailed routing over the kept wires |
 | `make final` | `build/final/`: database, DEF, netlist, SDC, LEF, SPEF and GDS, from `FINAL_SOURCE` (`eco` by default, or `routed`) |
-| `make signoff` | the final block, the project's own checks and the whole `signoff run --record` |
+| `make signoff` | release 1.0's final block, its own checks and its whole `signoff run --record`, then the same for release 1.1's ECO |
 | `make signoff_release` | `signoff run --release` into `build/signoff/release`, after a recorded run |
 | `make own_checks` | layout checks on every stage, scan shift, four-state and feedthrough simulations |
 | `make handoff` | `build/handoff/`: GDS, LEF, max and min Liberty views at SS and FF fitted to flat timing, netlists, SPEF and both SDCs of the final block |
 | `make handoff_check` | the hand-off views against each other and against flat timing |
+| `make eco_rtl`, `make eco_synth` | release 1.1's RTL, `eco/memory_clock_gates.patch` applied to a copy in `build/power/rtl` with its design.json, and its synthesis |
+| `make eco_final` | `build/power/final/`: the memory clock gate ECO on release 1.0's final database (gates, gate route, repair, shift hold, route, final, GDS) |
+| `make eco_signoff`, `make eco_signoff_release` | the ECO's own checks and `signoff run` with `signoff/nobeoka_eq_power.toml`, and its release run |
+| `make eco_handoff`, `make eco_handoff_check` | the hand-off views of the ECO database in `build/power/handoff/` and their check |
+| `make eco_clock_report` | clock arrivals and memory path slacks of release 1.0's and the ECO's final databases |
+| `make power_split SIGNOFF_DIR=...` | a sign-off run's power split by instance group (`runs/015_power_split.rst`) |
 | `make worst_paths RUN=N` | a table of the three worst setup and hold endpoints of each mode and corner, from the last sign-off run's reports |
 | `make ir` | a design-time IR estimate on the placed database (an upper bound, and the bump feed points for sign-off) |
 | `python3 model/gen_vectors.py` | the vectors in `tests/cases` |
@@ -57,7 +66,8 @@ Each stage saves a database under `build/` and is redone when the content
 of its inputs changes. `build/` may be a link to a cache folder. A clean
 checkout's `make signoff` took 71 minutes with `THREADS=14` in run 012, and
 138 minutes on the slower machine of runs 013 and 014 (about 24 GB at most,
-in detailed routing).
+in detailed routing). Release 1.1's ECO stages took about 100 minutes
+more with `THREADS=12` in run 016, most of it in two detailed routes.
 
 ## Tools
 
@@ -68,45 +78,69 @@ Python 3 and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 ## Targets
 
-Figures come from run 014 unless the run column says otherwise. Run 014 is
-one `make signoff THREADS=14` of commit 82b92f4 (release 1.0.1) in a clean
-checkout whose build folder was empty: it built every stage from synthesis
-to the final block, passed the own checks 8 of 8, and its whole `signoff
-run --record` ended **`SIGNOFF PASS`**: 28 checks passed, and `frozen`,
-`antenna`, `rebuilt`, `levels`, `faults` and `record` had nothing to judge.
-It took 138 minutes on this machine (run 012 took 71 on an earlier one).
-Every figure equals those of runs 012 and 013 to the last digit. The record
-is `runs/014_release.rst`, and `runs/worst_paths.md` lists the three worst
-setup and hold endpoints of each mode and corner (run 013, the same
-database).
+Release 1.0 figures come from run 014, one `make signoff THREADS=14` of
+commit 82b92f4 (release 1.0.1) in a clean checkout whose build folder was
+empty. It built every stage from synthesis to the final block, passed the
+own checks 8 of 8, and its whole `signoff run --record` ended
+**`SIGNOFF PASS`** (28 checks passed). Every figure equals those of runs 012
+and 013. The record is `runs/014_release.rst`, and `runs/worst_paths.md`
+lists the three worst setup and hold endpoints of each mode and corner (run
+013, the same database).
 
-| target | limit | measured | run |
-|---|---|---|---|
-| setup, `func` | slack >= 0 at 903.5 ps, SS TT FF | +3.1 ps at SS, +159.9 at TT, +219.2 at FF | run 014, sign-off |
-| hold, `func` | slack >= 0, SS TT FF | +4.5 ps at SS, +7.5 at TT, +2.6 at FF | run 014, sign-off |
-| setup, `shift` | slack >= 0 at 10 ns | +4.792 ns at SS | run 014, sign-off |
-| hold, `shift` | slack >= 0, SS TT FF | +4.5 ps at SS, +7.5 at TT, +2.6 at FF | run 014, sign-off |
-| port registers | within 5% or 30 ps of the mean arrival | 24.9 ps at most | run 014, sign-off |
-| clock slew | at most 60 ps at TT | 47.6 ps | run 014, sign-off |
-| `cfg_clk` in `shift` | with the `clk` registers on the crossings | cfg_clk 284.6 ps against clk 270.5 ps at SS, 165.9 against 162.2 at FF (means of all registers) | run 014, sign-off |
-| throughput | 8 symbols per cycle | 8 | bench `workload`, sign-off |
-| latency | constant, at most 12 cycles | 8 on every word | bench `workload`, sign-off |
-| SLVT share | at most 35% of cells | 49 of 57,196 cells (0.09%) | run 014, `make own_checks` |
-| static IR drop | at most 3% per rail at SS | 1.76% (11.1 mV) on the worse rail, fed at 72 bump points a rail | run 014, sign-off |
-| power | reported | 54.2 mW at SS with the workload (4.8 mW clock, 29.0 mW memories) | run 014, sign-off |
-| slice registers | within 1 um of their sites | 3,437 of 3,437 at placement, tree, routing, ECO and final (largest 0.000 um) | run 014, `make own_checks` |
-| feedthrough | exactly two register stages | 257 of 257 bits by structure, 412 cycles in simulation | run 014, `make own_checks` |
-| scan | 16 chains, every element shifts | 16 chains of 257 to 258, 4,113 flops and 1 lockup latch in order | run 014, `make own_checks` |
-| reset | no unknown control output after reset | passes (four-state Icarus run) | run 014, `make own_checks` |
-| size | about 49,000 cells (ceiling 98,000) | 50,140 logic cells, 57,196 placed cells | run 014, sign-off |
-| outline | frozen at RTL freeze, at most 22,749 um2 | die 213.30 x 106.65 um (22,748 um2), 49.7% utilization after routing | run 014, sign-off |
-| routing and decks | no marker, no open | 0 router markers, 0 deck markers beyond the stock rules (43,496 stock markers, not judged), 0 open nets | run 014, sign-off |
-| bench | every run passes | 12 of 12, and on both netlists in gate simulation | run 014, sign-off bench and gatesim checks |
-| coverage | 90% lines and branches | 100% lines, 99.0% branches | run 014, sign-off coverage check |
-| mutants | 85% of 30, 70% of 20 in control | 100%, 95.0% (one survivor, see Known weaknesses) | run 014, sign-off mutants check |
-| hand-off models | slack through the models at most 1 ps better and 15 ps worse than flat timing, every port and transition, SS and FF | 0.50 ps worse on every compared port | run 014, `make handoff_check` |
+Release 1.1 figures come from run 016, the memory clock gate ECO (commit
+c6b8ed8) on a copy of run 014's build folder. Its own checks passed 4 of 4,
+and `signoff run` with `signoff/nobeoka_eq_power.toml` ended
+**`SIGNOFF PASS`** (30 checks passed, `frozen`, `goals` and `faults` among
+them). The record is `runs/016_power_eco.rst`.
+
+| target | limit | release 1.0 (run 014) | release 1.1 (run 016) | from |
+|---|---|---|---|---|
+| setup, `func` | slack >= 0 at 903.5 ps, SS TT FF | +3.1 ps at SS, +159.9 at TT, +219.2 at FF | +1.2 ps at SS, +159.5 at TT, +219.9 at FF | sign-off |
+| hold, `func` | slack >= 0, SS TT FF | +4.5 ps at SS, +7.5 at TT, +2.6 at FF | +9.2 ps at SS, +8.2 at TT, +4.3 at FF | sign-off |
+| setup, `shift` | slack >= 0 at 10 ns | +4.792 ns at SS | +4.792 ns at SS | sign-off |
+| hold, `shift` | slack >= 0, SS TT FF | +4.5 ps at SS, +7.5 at TT, +2.6 at FF | +9.2 ps at SS, +8.2 at TT, +4.3 at FF | sign-off |
+| port registers | within 5% or 30 ps of the mean arrival | 24.9 ps at most | 21.7 ps at most | sign-off |
+| clock slew | at most 60 ps at TT | 47.6 ps | 37.5 ps | sign-off |
+| `cfg_clk` in `shift` | with the `clk` registers on the crossings | cfg_clk 284.6 ps against clk 270.5 ps at SS, 165.9 against 162.2 at FF (means of all registers) | 284.3 against 270.6 at SS, 165.7 against 162.3 at FF | sign-off |
+| throughput | 8 symbols per cycle | 8 | 8 | bench `workload`, sign-off |
+| latency | constant, at most 12 cycles | 8 on every word | 8 on every word | bench `workload`, sign-off |
+| SLVT share | at most 35% of cells | 49 of 57,196 cells (0.09%) | 51 of 57,243 cells (0.09%) | own checks |
+| static IR drop | at most 3% per rail at SS | 1.76% (11.1 mV) on the worse rail | 1.60% (10.1 mV) | sign-off |
+| power | at most 43.0 mW at SS on the workload (release 1.1) | 54.2 mW (4.8 mW clock, 29.0 mW memories) | 39.3 mW (4.7 mW clock, 14.2 mW memories) | sign-off |
+| slice registers | within 1 um of their sites | 3,437 of 3,437 at every stage (largest 0.000 um) | 3,437 of 3,437 (largest 0.000 um) | own checks |
+| feedthrough | exactly two register stages | 257 of 257 bits by structure, 412 cycles in simulation | the same | own checks |
+| scan | 16 chains, every element shifts | 16 chains of 257 to 258, 4,113 flops and 1 lockup latch in order | the same | own checks |
+| reset | no unknown control output after reset | passes (four-state Icarus run) | passes | own checks |
+| size | about 49,000 cells (ceiling 98,000) | 50,140 logic cells, 57,196 placed cells | 49,118 logic cells after the patched synthesis, 57,243 placed cells | sign-off |
+| outline | frozen at RTL freeze, at most 22,749 um2 | die 213.30 x 106.65 um (22,748 um2), 49.7% utilization | the same, nothing moved (`frozen`) | sign-off |
+| ECO frozen | no start cell moved or removed, pins and outline kept | | 47 cells added, 7 resized in place, 0 moved or removed | sign-off `frozen` |
+| routing and decks | no marker, no open | 0 router markers, 0 deck markers beyond the stock rules, 0 open nets | the same | sign-off |
+| bench | every run passes | 12 of 12, and on both netlists in gate simulation | 12 of 12 on the patched RTL and both netlists | sign-off |
+| coverage | 90% lines and branches | 100% lines, 99.0% branches | 100% lines, 99.0% branches | sign-off |
+| mutants | 85% of 30, 70% of 20 in control | 100%, 95.0% (one survivor, see Known weaknesses) | 100%, 95.0% (the same survivor) | sign-off |
+| hand-off models | at most 1 ps better and 15 ps worse than flat timing, every port and transition, SS and FF | 0.50 ps worse on every compared port | 0.50 ps worse on every compared port | `make handoff_check`, `make eco_handoff_check` |
 
 ## Release
+
+Release 1.1, the memory clock gate ECO, is not released yet. Run 016 signed
+it off with `SIGNOFF PASS` at 39.34 mW against the goal of 43.0 mW, and its
+hand-off views passed `make eco_handoff_check` 21 of 21, but that run
+started from a copy of run 014's build folder. The release waits for one
+`make signoff` from an empty build folder that signs off both releases, and
+for `signoff run --release` on that run. Against release 1.0.1 it changes:
+
+- the RTL, by `eco/memory_clock_gates.patch` applied to a copy: a gate
+  (`eq_memory_clock_gate`, an `ICGx8DC`) in each memory wrapper, opened by
+  the memory's enable and by `scan_en`. Release 1.0's RTL and bench are
+  unchanged and stay locked.
+- the layout, by the ECO stages of `eco.mk` on release 1.0's final
+  database: 5 gates beside the memory clock pins, 5 leaf buffers resized in
+  place, 2 Vt swaps and 42 hold buffers, no start cell moved or removed
+- sign-off: `signoff/nobeoka_eq_power.toml` with the `[frozen]` table, the
+  power goal and the fault `tests/cases/store_gate_early.patch`; the
+  configuration both releases share is `signoff/nobeoka_eq.setup.toml`
+- the specification's clock tree section, the design review (E1 to E3) and
+  the integration notes' "Release 1.1" section
 
 Release 1.0.1 is commit 82b92f4, tagged `v1.0.1`. Its design,
 constraints, flow and layout are those of release 1.0. It changes:
@@ -158,8 +192,10 @@ gave the same figures in every stage.
 
 ## Status
 
-**Signed off.** Run 014, one `make signoff` of release 1.0.1 from an empty
-build folder, ended `SIGNOFF PASS` (see Targets), and `signoff/pending` is
+**Release 1.0.1 signed off.** Run 014, one `make signoff` of release 1.0.1
+from an empty build folder, ended `SIGNOFF PASS`. **Release 1.1's ECO
+signed off** on a copy of that build folder (run 016, `SIGNOFF PASS` with
+`signoff/nobeoka_eq_power.toml`, power 39.34 mW). `signoff/pending` is
 empty.
 
 Closed:
@@ -188,11 +224,18 @@ Closed:
 - release 1.0 (see Release)
 - one `make signoff` of the release's build inputs from an empty build
   folder to `SIGNOFF PASS` (run 012, `runs/012_rebuild.rst`)
-
 - release 1.0.1 (see Release), built from a clean checkout to `SIGNOFF
   PASS` (run 014, `runs/014_release.rst`)
+- the power ECO of release 1.1 (run 016): RTL patch, ECO stages, its
+  sign-off configuration with `[frozen]`, the 43.0 mW goal and a fault, the
+  power split before the change (run 015), hand-off views and their check
 
-Open: nothing. The control mutant survivor below is listed with its reason.
+Open:
+
+- one `make signoff` of release 1.0 and release 1.1 from an empty build
+  folder, then `signoff run --release` on the ECO and release 1.1 itself
+
+The control mutant survivor below is listed with its reason.
 
 Known weaknesses, left as they are:
 
@@ -214,9 +257,18 @@ Known weaknesses, left as they are:
   tree, 17 ps early to 8 ps late at SS after routing in run 010; two trials
   of moving them onto the register tree did not converge
   (`runs/009_clock_tree.rst`). Timing passes with them.
-- hold at FF is +2.6 ps in `func` and `shift`, the thinnest figure: the ECO
-  repairs to a 5 ps margin on the routed block's extraction, and the final
-  extraction reads 2.4 ps less.
+- hold at FF is +2.6 ps in `func` and `shift` in release 1.0, its
+  thinnest figure: the ECO repairs to a 5 ps margin on the routed block's
+  extraction, and the final extraction reads 2.4 ps less. In release 1.1
+  the thinnest figure is setup at SS, +1.2 ps, after repair to +5.5 ps on
+  the gate route's extraction.
+- the release 1.1 ECO runs `global_route` in its repair and shift sessions
+  before repair, because `repair_timing` crashed in the global router on the
+  routed database without it (`runs/016_power_eco.rst`). The cause was not
+  found.
+- release 1.1's leaf buffers match release 1.0's register arrivals within
+  2.3 ps at FF, but leave them 3 to 7 ps earlier at SS, the nearest the
+  buffer sizes allow.
 - `signoff run` reports `lock` as not applicable from a clone without the
   lock folder beside it, as in run 010; the sign-off runs of runs 011 to
   014 ran in checkouts that have it and gave `lock` PASS.
