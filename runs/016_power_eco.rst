@@ -219,6 +219,11 @@ The thinnest figure is now setup at SS, +1.2 ps. Repair left +5.5 ps on the
 gate route's extraction, and the final route and extraction took 4.3 ps of
 it, as release 1.0's ECO lost 1.9 ps the same way.
 
+``make eco_signoff_release`` then ran ``signoff run --release`` on the same
+database. It ended ``SIGNOFF PASS`` with 31 checks passed, ``record`` 18 of
+18 against the figures that the recorded run wrote to ``runs/signoff.csv``,
+and nothing open.
+
 Hand-off
 --------
 

@@ -123,11 +123,13 @@ them). The record is `runs/016_power_eco.rst`.
 ## Release
 
 Release 1.1, the memory clock gate ECO, is not released yet. Run 016 signed
-it off with `SIGNOFF PASS` at 39.34 mW against the goal of 43.0 mW, and its
-hand-off views passed `make eco_handoff_check` 21 of 21, but that run
-started from a copy of run 014's build folder. The release waits for one
-`make signoff` from an empty build folder that signs off both releases, and
-for `signoff run --release` on that run. Against release 1.0.1 it changes:
+it off with `SIGNOFF PASS` at 39.34 mW against the goal of 43.0 mW, `make
+eco_signoff_release` on its database then ended `SIGNOFF PASS` (31 passed,
+the record's 18 figures among them, nothing open), and its hand-off views
+passed `make eco_handoff_check` 21 of 21. That run started from a copy of
+run 014's build folder, so the release waits for one `make signoff` from an
+empty build folder that signs off both releases, and for the release run on
+that database. Against release 1.0.1 it changes:
 
 - the RTL, by `eco/memory_clock_gates.patch` applied to a copy: a gate
   (`eq_memory_clock_gate`, an `ICGx8DC`) in each memory wrapper, opened by
