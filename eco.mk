@@ -145,6 +145,20 @@ eco_clock_report:
 	  grep -E '^(clock|memory) ' $(POWER)/logs/clocks_$$label.log; \
 	done
 
+# HOLD TRACE
+# The worst hold path into each memory at FF, on release 1.0's and the
+# ECO's final databases: its startpoint, the launch and memory clock pins
+# and the common-path credit.
+.PHONY: eco_hold_trace
+eco_hold_trace:
+	@mkdir -p $(POWER)/logs $(POWER)/reports
+	@for pair in release_1_0:$(FINAL) release_1_1:$(POWER_FINAL); do label=$${pair%%:*}; base=$${pair#*:}; \
+	  POWER_TRACE_LABEL=$$label POWER_TRACE_DB=$$base.odb POWER_TRACE_SPEF=$$base.spef BUILD_DIR=$(POWER) \
+	    $(OPENROAD) $(FLOW)/power_hold_trace.tcl > $(POWER)/logs/hold_trace_$$label.log 2>&1 \
+	    || { grep -E 'FLOW ERROR|Error|ERROR' $(POWER)/logs/hold_trace_$$label.log | tail -5; exit 1; }; \
+	  grep -E '^hold ' $(POWER)/logs/hold_trace_$$label.log; \
+	done
+
 # HAND-OFF
 # Release 1.0's hand-off rules on the ECO's final database.
 .PHONY: eco_handoff eco_handoff_check

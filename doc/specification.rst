@@ -53,7 +53,7 @@ ceiling guards against a runaway netlist and is not the size target.
 Datapath
 --------
 
-We index layer outputs by the symbol position on which they are centred.
+Layer outputs are indexed by the symbol position on which they are centred.
 Layer 1 is needed at positions -2 to 9, layer 2 at -1 to 8 and the output
 layer at 0 to 7, so the 18 samples of a word cover the layer 1 windows
 exactly.
@@ -84,8 +84,8 @@ exactly.
 
 A term ``w * x`` is built as ``(x XOR neg) AND nonzero``. For a weight of -1
 this gives ``-x - 1``, so each tree adds the count of its weights that are
-both negative and non-zero. That count is a property of the model set: we
-compute it from the shadow weights and copy it with them at commit, one
+both negative and non-zero. That count is a property of the model set: it
+is computed from the shadow weights and copy it with them at commit, one
 constant per tree row. Forming it from ``neg AND nonzero`` rather than from
 ``neg`` alone keeps the unused code ``10`` at weight 0.
 
@@ -96,7 +96,7 @@ narrower. Every width is sized for C = 5.
 
 The select stage sets the period and the congestion. Each sample bit feeds up
 to seven positions times C channels, and each weight bit feeds every position
-of its layer. We take the sample fanout out of the tree stage by giving every
+of its layer. The sample fanout is taken out of the tree stage by giving every
 layer 1 position its own copy of the seven sample registers it reads, so the
 broadcast happens on the input path, which has about 450 ps after the 360 ps
 budget.
@@ -373,8 +373,8 @@ local tree at the configuration port.
 
 The tree builder takes the 16 clock gates for macro sinks. They get a gate
 tree of their own from the ``clk`` pin, balanced against the register tree
-by delay buffers, and each gate then has a small tree for its registers. We
-keep that structure, for these reasons.
+by delay buffers, and each gate then has a small tree for its registers. That
+structure is kept, for these reasons.
 
 - The gate tree and the register tree share only the pin, so a path from a
   gated register to an ungated one carries the 5% derate over both insertion

@@ -4,8 +4,8 @@ Run 003: first placement of the full design
 The full design was taken through every stage to the repaired placement,
 ``make place``, at ``CHANNELS`` = 4. It met the placed target on the first
 pass: setup slack +47.3 ps at SS with scan flops, clock gates, 5% derates and
-27 ps of uncertainty, before any clock tree. We then changed the slice
-placement twice and ran again. Both changes follow the plan, and the slack
+27 ps of uncertainty, before any clock tree. The slice
+placement was then changed twice and run again. Both changes follow the plan, and the slack
 stayed within 5 ps.
 
 Floorplan
@@ -19,7 +19,7 @@ on M4 and M6 without using the M6 slots in front of the memories.
 What the pictures showed
 ------------------------
 
-We plotted every cell coloured by the stripe of the slice register whose
+A plot shows every cell coloured by the stripe of the slice register whose
 fan-in cone it belongs to.
 
 - In the first run the registers of stripes 1 to 6 lay on long diagonals.

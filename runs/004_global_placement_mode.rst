@@ -5,8 +5,8 @@ Global placement is the longest stage that CI runs (7 min 20 s of the
 16 min after synthesis in run 003, 1 min 32 s of it the congestion report).
 The timing-driven mode rebuffers the netlist twice while it places, and the
 routability mode inflates cells where its estimate of congestion is high.
-We ran the same slice placement with each mode left out, and repaired all
-three the same way.
+The same slice placement ran with each mode left out, and all three were
+repaired the same way.
 
 .. list-table::
    :header-rows: 1

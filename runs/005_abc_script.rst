@@ -1,10 +1,10 @@
 Run 005: ABC script kept at the platform's speed script
 =======================================================
 
-Synthesis maps with the platform's speed script for ABC. We found that it
+Synthesis maps with the platform's speed script for ABC. That script
 ignores the delay target passed with ``-D``: a run at 903.5 ps gave the same
 53,712 cells as the run at 700 ps, since the script has no ``{D}`` in it. To
-measure what a delay-driven mapping gives, we took Yosys's own ABC script,
+measure what a delay-driven mapping gives, this run took Yosys's own ABC script,
 which maps with ``&nf`` at the target and then buffers and sizes to it, at
 700 ps, and ran the whole flow on it from a scratch copy.
 
@@ -48,8 +48,8 @@ which maps with ``&nf`` at the target and then buffers and sizes to it, at
 The delay-driven script saves 7% of the cells and 4.3% of the core, but it
 reaches the placed target only because repair stops at zero slack, and the
 clock tree and routing are still to come. Its logic cell count (46,639) is
-also further from the plan's 49,000 than the speed script's (50,145). We
-keep the speed script. The settings file says that the delay target only
+also further from the plan's 49,000 than the speed script's (50,145). The
+speed script is kept. The settings file says that the delay target only
 counts for Yosys's own script.
 
 With the smaller netlist the routability mode of global placement ran 14

@@ -42,7 +42,7 @@ root buffer ``clkbuf_0_clk``, which stands at (102.1, 48.3) um against a
 core centre of (106.7, 53.3) um. The 16 clock gates are balanced with the
 free branches. The five memory clock pins are taken off ``clk`` before the
 tree and joined afterwards to the nearest register leaf, 8.2 to 15.2 um
-away. A first attempt with our own root and port buffers and
+away. A first attempt with the project's own root and port buffers and
 ``-clk_nets`` built nothing below the root (CTS-0105, the builder skips a
 net that one of its own buffers drives) and left the gated branches
 unbuffered, so the stock build from the port was kept. ``cfg_clk`` has a
@@ -150,9 +150,9 @@ Everything else passed on this run: lock, size, design, bench, coverage,
 mutants, gatesim, equiv, rtl, structure, crossings, placement, macros, grid,
 antenna, power, ir, corners, parasitics, clocks, sdc, constrained,
 exceptions and goals. The IR drop at sign-off (1.76% on the worse rail, fed
-at the 72 bump points of each rail) is lower than our placed estimate
+at the 72 bump points of each rail) is lower than the placed estimate
 (2.34%), mainly because sign-off's power at the workload is 54.2 mW against
-the 85.6 mW of our estimate.
+the 85.6 mW of that estimate.
 
 The project's own checks (``make own_checks``) passed 7 of 7 on this run:
 the layout check on the placed, tree, routed and final databases, the scan

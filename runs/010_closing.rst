@@ -148,7 +148,7 @@ joining the changed nets' pins again did not make the router route them at
 with EST-0005 because the router holds no routes. Run 008's ECO made its
 edits in the same session as the incremental route and routed every changed
 net. The trial of the three sessions on the routed database of run 007
-showed the same EST-0005, which we read as a reporting limit rather than as
+showed the same EST-0005, which was read as a reporting limit rather than as
 the missing guides, so the defect reached this run.
 
 The next attempt keeps the three sessions for the repairs and, in the route

@@ -3,7 +3,7 @@ Run 015: where the power of release 1.0 goes
 
 Release 1.0 draws 54.24 mW at SS on the bench's workload, and the power ECO
 is to bring it to 43.0 mW by gating the five SRAM clocks. Before any change
-we split that figure by instance group, from run 014's sign-off inputs of
+this run splits that figure by instance group, from run 014's sign-off inputs of
 commit 82b92f4. Run 014 found the GDS of that commit equal to release 1.0's,
 so the split is that of release 1.0.
 
@@ -453,7 +453,7 @@ interface.
   0.29 mW in their clocks even with gates that never open, and the
   parameter registers and most capture registers are gated already.
 
-The five SRAM gates alone reach the target, and we propose no other measure
+The five SRAM gates alone reach the target, and no other measure is proposed
 for this ECO.
 
 Not run or not checked

@@ -63,19 +63,19 @@ Stages
 Each gate takes its clock from the net that fed its memory's leaf buffer.
 The gate then stands in for the leaf buffer (41 ps at SS with the memory pin
 on its net) and the wire to the pin, so each memory pin arrives 13 to 16 ps
-earlier than in release 1.0 at SS and 9 to 11 ps at FF. We chose that side on purpose, since
+earlier than in release 1.0 at SS and 9 to 11 ps at FF. That side was chosen on purpose, since
 the memory inputs' hold at FF had only 5.1 to 10.7 ps.
 
 Repair crashed on the routed database at first. ``repair_timing`` stopped
 with signal 11 in the global router (``getPinGridPositions`` when it
-rebuffered, ``addDirtyNet`` when it swapped a cell) in every variant we
+rebuffered, ``addDirtyNet`` when it swapped a cell) in every variant
 tried: with and without the leaf resizing before it, with the guides cleared,
 and with a placement estimate under the extraction. An incremental global
 route refused the extraction (EST-0104). A full ``global_route`` in the same
 session before repair removed the crash, so the repair and shift sessions
 now route globally first. Release 1.0's ECO ran the same commands on its
 routed database without a crash (its log shows one failed rebuffering and
-two Vt swaps). We did not find what differs.
+two Vt swaps). What differs was not found.
 
 Clocks before and after
 -----------------------
@@ -153,8 +153,26 @@ at FF and 3 to 7 ps earlier at SS, which the sizes on offer allow no closer.
      - 186.4 to 175.6
 
 Slacks in ps, release 1.0 to release 1.1. The model store's worst input
-hold moved little although its pin arrives 11 ps earlier at FF. We did not
-trace which of its paths is now the worst.
+hold moved little although its pin arrives 11 ps earlier at FF. ``make
+eco_hold_trace``, run later on this run's two final databases and their
+extractions, names the path:
+
+.. code-block:: text
+
+   hold release_1_0: u_model_store.u_store.u_ram from u_model_store.staging_q[15]_reg to wd_in[15]: launch clock pin 149.9 ps, memory clock pin 187.0 ps, common-path credit 16.3 ps, slack 5.1 ps
+   hold release_1_1: u_model_store.u_store.u_ram from u_cfg_engine.cmd_wdata_q[31]_reg to wd_in[63]: launch clock pin 155.4 ps, memory clock pin 175.5 ps, common-path credit 18.9 ps, slack 5.8 ps
+
+The path of release 1.0's worst, into ``wd_in[15]``, gained 11.5 ps (16.5
+ps in release 1.1). The new worst, from ``cmd_wdata_q[31]`` into
+``wd_in[63]``, was 5.2 ps in release 1.0. Its register sat on the memory's
+former leaf net, ``clkbuf_leaf_3_clk_regs``. In release 1.0 that leaf drove
+the memory's clock pin as well, and its register pin came 6.2 ps after the
+leaf's output at FF. With the memory on its gate, the leaf was resized from
+``BUFx8`` to ``BUFx4`` to keep its output at 154.8 ps, but its lighter net
+brings the register pin only 0.5 ps after it. So the launch moved 5.6 ps
+earlier, the memory's pin 11.5 ps earlier, and the common-path credit fell
+by 2.4 ps, because the two clock paths now part at
+``clkbuf_6_1__f_clk_regs``: a net gain of 0.6 ps.
 
 Sign-off
 --------

@@ -4,7 +4,7 @@ Gate-level simulation of the placed netlist
 Three simulations run on a netlist of the block: a scan shift through every
 chain, a four-state reset of both clock domains, and the feedthrough's
 two-stage delay. The final netlist (``build/final/nobeoka_eq.v``) does not
-exist yet, so we ran them on netlists written by ``write_verilog`` from the
+exist yet, so they ran on netlists written by ``write_verilog`` from the
 placed database (``build/placed.odb``) and from the clock tree database
 (``build/cts.odb``), with the chains file of the same run. The second one
 already has the clock tree and the hold buffers of the clock tree stage.

@@ -1,7 +1,7 @@
 IR drop estimate on the placed database
 =======================================
 
-We ran a static IR analysis of both rails on the repaired placement, before
+A static IR analysis of both rails ran on the repaired placement, before
 any clock tree or routing, to size the power grid against design review
 finding R8. Power comes from the bench's workload at the SS corner with the
 memory figures of the specification (Power) added, and each rail is fed from
@@ -10,7 +10,7 @@ memory figures of the specification (Power) added, and each rail is fed from
 block can take under the bump map, the worse rail reads 2.6 to 3.9%. The
 grid as built does not hold the limit, so R8 stays open.
 
-This is our own estimate on the placed database. Sign-off's ir check judges
+This is the project's own estimate on the placed database. Sign-off's ir check judges
 the routed block.
 
 Run
@@ -193,7 +193,7 @@ The memories are the hot spots. PSM joins the 56 supply bars of a memory to
 one node at its centre, so a memory's figure is close to the mean over its
 bars.
 
-We then made the layers above a level ideal in turn, to see where the drop
+The layers above a level were then made ideal in turn, to see where the drop
 lies. With M8, M9 and their vias ideal, the worst drop falls to 12.8 mV on
 VDD and 12.0 mV on VSS, both at a cluster of tree cells near (69, 48) um,
 and the memories drop 5.6 mV at most. With every layer from M5 up ideal,
@@ -269,8 +269,8 @@ digits.
   3.62% on VSS.
 - Halving the resistance of the M8 and M9 mesh brings both rails under 3% at
   both positions tried, with the propagated activity. The technology LEF
-  allows M8 and M9 at most 2.0 um wide (PDN-0107 when we asked for 3.2), so
-  twice the metal means straps at a 5 um pitch. We modelled this by the
+  allows M8 and M9 at most 2.0 um wide (PDN-0107 for a request of 3.2), so
+  twice the metal means straps at a 5 um pitch. This was modelled by the
   layer resistance alone, which leaves out the added vias. Rebuilding the
   grid in the scratch session stopped with ORD-2008, so the real grid
   change has to be measured after ``make floorplan``.
@@ -364,7 +364,7 @@ the adder and XOR trees of the datapath gives about 3.4 times the simulated
 combinational power. The drop scales with it, so the 3.28% here stood
 against 1.77% at sign-off.
 
-We retire the estimate as a figure. ``make ir`` stays as a design-time tool
+The estimate is retired as a figure. ``make ir`` stays as a design-time tool
 for sizing the grid and for the bump feed points that the sign-off
 configuration takes, and its drop is read as an upper bound. Every IR figure
 in the documents is the sign-off figure of a named run.

@@ -56,6 +56,7 @@ a line `N passed, N failed`. `.ci/run` installs what it needs and calls it.
 | `make eco_signoff`, `make eco_signoff_release` | the ECO's own checks and `signoff run` with `signoff/nobeoka_eq_power.toml`, and its release run |
 | `make eco_handoff`, `make eco_handoff_check` | the hand-off views of the ECO database in `build/power/handoff/` and their check |
 | `make eco_clock_report` | clock arrivals and memory path slacks of release 1.0's and the ECO's final databases |
+| `make eco_hold_trace` | the worst hold path into each memory at FF on both final databases: startpoint, launch and memory clock pins, common-path credit |
 | `make power_split SIGNOFF_DIR=...` | a sign-off run's power split by instance group (`runs/015_power_split.rst`) |
 | `make worst_paths RUN=N` | a table of the three worst setup and hold endpoints of each mode and corner, from the last sign-off run's reports |
 | `make ir` | a design-time IR estimate on the placed database (an upper bound, and the bump feed points for sign-off) |
