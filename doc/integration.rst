@@ -761,8 +761,10 @@ Open items
 
 The whole sign-off of run 014, release 1.0.1 built from a clean checkout,
 ended ``SIGNOFF PASS``, and nothing is pending. Release 1.1's ECO signed off
-with ``SIGNOFF PASS`` on a copy of run 014's build folder (run 016). A clean
-build of both releases in one ``make signoff`` has not yet been recorded.
+with ``SIGNOFF PASS`` on a copy of run 014's build folder (run 016), and
+run 017 built both releases in one ``make signoff`` from an empty build
+folder to ``SIGNOFF PASS``, with the same databases and figures. Its thinnest
+margin is setup at SS, +1.2 ps.
 The views of release 1.0.1 are built from its final database, whose layout
 equals release 1.0's, and its thinnest margin is hold at FF, +2.6 ps in
 both modes.

@@ -198,6 +198,18 @@ Overflow is the global router's, DRC the detailed router's unless noted. A recor
      - 0 in the router and the deck, 0 open nets
      - 57,243 cells, 49.7%
      - ``016_power_eco.rst``, ``routed_power_eco.png``
+   * - 017
+     - f916ab5
+     - both releases from a clean checkout: release 1.0 equal to run 014,
+       the ECO equal to run 016 byte for byte, ``SIGNOFF PASS`` for both,
+       ECO release run ``SIGNOFF PASS`` (31 passed, record 18 of 18), hand-off views 21 of 21
+     - +1.2
+     - 0
+     - +4.3 (shift +4.3)
+     - 0
+     - 0 in the router and the deck, 0 open nets
+     - 57,243 cells, 49.7%
+     - ``017_release_1_1.rst``
    * - IR
      - 63db1af
      - static IR on the placed database of run 006

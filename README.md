@@ -68,7 +68,9 @@ of its inputs changes. `build/` may be a link to a cache folder. A clean
 checkout's `make signoff` took 71 minutes with `THREADS=14` in run 012, and
 138 minutes on the slower machine of runs 013 and 014 (about 24 GB at most,
 in detailed routing). Release 1.1's ECO stages took about 100 minutes
-more with `THREADS=12` in run 016, most of it in two detailed routes.
+more with `THREADS=12` in run 016, most of it in two detailed routes. Run
+017's `make signoff THREADS=14`, both releases with their sign-off runs,
+took 278 minutes.
 
 ## Tools
 
@@ -93,6 +95,13 @@ c6b8ed8) on a copy of run 014's build folder. Its own checks passed 4 of 4,
 and `signoff run` with `signoff/nobeoka_eq_power.toml` ended
 **`SIGNOFF PASS`** (30 checks passed, `frozen`, `goals` and `faults` among
 them). The record is `runs/016_power_eco.rst`.
+
+Run 017, one `make signoff THREADS=14` of commit f916ab5 from an empty
+build folder, built both releases again and signed both off
+(**`SIGNOFF PASS`**, 28 and 30 passed). Every figure of both columns
+equals its run's, and every database equals run 014's and run 016's byte
+for byte, apart from release 1.0's global route database
+(`runs/017_release_1_1.rst`).
 
 | target | limit | release 1.0 (run 014) | release 1.1 (run 016) | from |
 |---|---|---|---|---|
@@ -123,14 +132,15 @@ them). The record is `runs/016_power_eco.rst`.
 
 ## Release
 
-Release 1.1, the memory clock gate ECO, is not released yet. Run 016 signed
-it off with `SIGNOFF PASS` at 39.34 mW against the goal of 43.0 mW, `make
-eco_signoff_release` on its database then ended `SIGNOFF PASS` (31 passed,
-the record's 18 figures among them, nothing open), and its hand-off views
-passed `make eco_handoff_check` 21 of 21. That run started from a copy of
-run 014's build folder, so the release waits for one `make signoff` from an
-empty build folder that signs off both releases, and for the release run on
-that database. Against release 1.0.1 it changes:
+Release 1.1, the memory clock gate ECO, is the commit tagged `v1.1`. Its
+design, constraints and flow are those of commit f916ab5, on which run 017
+ran `make signoff` from an empty build folder: release 1.0 and the ECO
+both ended `SIGNOFF PASS`, `make eco_signoff_release` on the ECO's
+database ended `SIGNOFF PASS` (31 passed, the record's 18 figures among them, nothing open), and the ECO's hand-off views passed `make
+eco_handoff_check` 21 of 21. The commits after f916ab5 add `make
+eco_hold_trace`, the records of run 017 and wording changes in the
+documents, none of which changes what `make signoff` builds. Power is 39.34 mW at SS
+against the goal of 43.0 mW. Against release 1.0.1 it changes:
 
 - the RTL, by `eco/memory_clock_gates.patch` applied to a copy: a gate
   (`eq_memory_clock_gate`, an `ICGx8DC`) in each memory wrapper, opened by
@@ -144,6 +154,9 @@ that database. Against release 1.0.1 it changes:
   configuration both releases share is `signoff/nobeoka_eq.setup.toml`
 - the specification's clock tree section, the design review (E1 to E3) and
   the integration notes' "Release 1.1" section
+- make: release 1.0's routed extraction follows a stamp of its script's
+  content instead of the script's date; release 1.0's databases are
+  unchanged (run 017)
 
 Release 1.0.1 is commit 82b92f4, tagged `v1.0.1`. Its design,
 constraints, flow and layout are those of release 1.0. It changes:
@@ -195,10 +208,10 @@ gave the same figures in every stage.
 
 ## Status
 
-**Release 1.0.1 signed off.** Run 014, one `make signoff` of release 1.0.1
-from an empty build folder, ended `SIGNOFF PASS`. **Release 1.1's ECO
-signed off** on a copy of that build folder (run 016, `SIGNOFF PASS` with
-`signoff/nobeoka_eq_power.toml`, power 39.34 mW). `signoff/pending` is
+**Release 1.1 signed off.** Run 017, one `make signoff` of both releases
+from an empty build folder, ended `SIGNOFF PASS` for release 1.0.1's block
+and for release 1.1's ECO (`signoff/nobeoka_eq_power.toml`, power 39.34
+mW), and the ECO's release run ended `SIGNOFF PASS` (31 passed, the record's 18 figures among them, nothing open). `signoff/pending` is
 empty.
 
 Closed:
@@ -233,10 +246,10 @@ Closed:
   sign-off configuration with `[frozen]`, the 43.0 mW goal and a fault, the
   power split before the change (run 015), hand-off views and their check
 
-Open:
+- release 1.1 (see Release), built with release 1.0 from a clean checkout
+  to `SIGNOFF PASS` (run 017, `runs/017_release_1_1.rst`)
 
-- one `make signoff` of release 1.0 and release 1.1 from an empty build
-  folder, then `signoff run --release` on the ECO and release 1.1 itself
+Open: nothing is open in the sign-off configurations or the records.
 
 The control mutant survivor below is listed with its reason.
 
