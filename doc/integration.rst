@@ -741,9 +741,17 @@ used in place of release 1.0's, because the timing arcs moved.
   accessed sees no clock edge, and its read data then holds its last value
   where release 1.0's model went unknown. The block reads a memory's data
   only in the cycle after a read, so no output changes.
-- Power at SS on the bench's workload falls from 54.24 mW to 39.34 mW per
-  slice, of which 14.15 mW is the memories with the listed 13.5 mW. For the
-  48 slices of the chip that is about 1.89 W against 2.60 W.
+- Estimated power at SS on the bench's workload falls from 54.24 mW to
+  39.34 mW per slice, of which 14.15 mW is the memories with the listed
+  13.5 mW. For the 48 slices of the chip that is about 1.89 W against
+  2.60 W.
+- The saving rests on the memories' abstract views, which charge a fixed
+  energy on every rise and fall of ``clk`` whatever the enable. Of the
+  14.90 mW saved, 14.87 mW is their Liberty power, which falls from 15.52 to
+  0.65 mW (the listed 13.5 mW is in both figures), and the rest of the block
+  changes by 0.03 mW. A memory macro whose clock power already falls while
+  its chip enable is low would save little of it, so the choice between
+  releases 1.0.1 and 1.1 depends on the memories that the chip uses.
 - The mean ``clk`` arrival at the port registers moved by at most 0.5 ps
   (274.3 ps at SS for the input registers, 271.9 ps for the output ones),
   so the chip's clock balance needs no change. Every port register lies

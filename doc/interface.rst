@@ -9,7 +9,8 @@ check every output in every cycle.
 
 Clock edges are counted on ``clk`` unless a signal belongs to the
 configuration port, whose edges are those of ``cfg_clk``. "Sampled at edge n"
-means captured by the port registers at rising edge n.
+means captured by the port registers at rising edge n. A signal that reads 1
+"from edge a to edge b" changes at edge a and changes back at edge b.
 
 Ports
 -----
@@ -282,11 +283,17 @@ Commit
 accepted when the shadow set is complete, no load is running and the core is
 out of reset. The words sampled at edges n + 1 and later are computed entirely
 with the committed set, and the words sampled at edge n and earlier entirely
-with the set before it, so no decision mixes two sets. An accepted commit
-freezes the shadow set for 8 cycles, during which a load that firmware starts
-waits. A commit in those 8 cycles is accepted and commits the same set again.
-A commit that is not accepted changes nothing and sets the sticky flag
-``COMMIT_IGNORED``.
+with the set before it, so no decision mixes two sets. A commit that is not
+accepted changes nothing and sets the sticky flag ``COMMIT_IGNORED``.
+
+An accepted commit sampled at edge n has these effects:
+
+- The shadow set is frozen from edge n to edge n + 8.
+- ``COMMIT_PENDING`` reads 1 from edge n + 1 to edge n + 8.
+- A commit sampled at any of edges n + 1 to n + 8 is accepted, commits the
+  same set again and starts the freeze again.
+- A ``LOAD`` write held by the freeze starts its load at edge n + 9 at the
+  earliest.
 
 Six slices of a lane receive ``ctl_commit`` on the same edge and switch on the
 same word.
@@ -311,9 +318,10 @@ raising of ``cfg_req`` until ``cfg_ack`` is seen high. The host keeps
 which ``cfg_ack`` rises (with the read data for a read and with zero for a
 write), and holds its value otherwise.
 
-An access normally takes 4 to 5 ``cfg_clk`` cycles from ``cfg_req`` to
-``cfg_ack``, and about 9 for the whole handshake, since the request and the
-acknowledge each pass a two-stage synchronizer. An access is held (``cfg_ack`` stays low) only in the cases
+An access normally takes 4 to 5 ``cfg_clk`` cycles from the edge at which
+``cfg_req`` rises to the edge at which ``cfg_ack`` rises, and about 9 for the
+whole handshake, since the request and the acknowledge each pass a two-stage
+synchronizer. An access is held (``cfg_ack`` stays low) only in the cases
 listed under "Accesses that meet".
 
 Address map
@@ -358,13 +366,16 @@ does not list reads as zero and ignores writes.
      - read
      - entry ``e = a[10:2]``, field ``a[1:0]``
 
+Bits that the table does not name read as zero and are ignored on writes.
+
 Model store
 ~~~~~~~~~~~
 
 Model set s (0 to 15) occupies words 8s to 8s + 7 of the store, word 8s + j
 holding bits ``64*j +: 64`` of the set. A write to a lower half (``a[0]`` =
 0) is kept in a staging register and does not reach the store. A write to an
-upper half writes the whole 64-bit word, ``{cfg_wdata, staging}``. A read of
+upper half writes the whole 64-bit word, ``{cfg_wdata, staging}``, and
+leaves the staging register unchanged. A read of
 either half reads the stored word. The staging register is cleared by a core
 reset. The store keeps its contents through both resets.
 
@@ -373,7 +384,9 @@ LOAD
 
 Writing ``LOAD`` with index s starts a load of set s: the shadow-complete bit
 is cleared, the set's eight words are read into the shadow registers, and the
-bit is set again after the eighth word. A load takes about 10 ``clk`` cycles.
+bit is set again after the eighth word. ``LOAD_BUSY`` rises and
+``SHADOW_COMPLETE`` falls at the edge at which the core makes the ``LOAD``
+write, and both change back together 9 edges later.
 A read of ``LOAD`` returns the index of the last load started (0 after a core
 reset).
 
@@ -483,6 +496,9 @@ Accesses that meet
      - held until the load ends, then made
    * - ``LOAD`` write while a load runs or a commit is pending
      - held until both end, then the new load starts
+   * - commit and ``LOAD`` write on the same edge
+     - either the commit is accepted and the load waits, or the load starts
+       and the commit is ignored (``COMMIT_IGNORED`` set), never both
    * - commit while a load runs or the shadow is incomplete
      - ignored, ``COMMIT_IGNORED`` set
    * - commit while a commit is pending
@@ -499,7 +515,8 @@ Accesses that meet
      - the unit is armed again for the next trigger
    * - ``ABORT`` written as a capture starts
      - no capture runs, ``CAPTURE_DONE`` and ``CAPTURE_COUNT`` are cleared
-   * - write to capture memory or to an unlisted address
+   * - write to capture memory, to a read-only register or to an unlisted
+       address
      - acknowledged and ignored
    * - ``ctl_capture`` held high for two cycles
      - the second cycle is a trigger while running, ``TRIGGER_IGNORED`` set
@@ -516,7 +533,11 @@ synchronizer in its own clock domain. It must be held low for at least 8
 cycles of its domain's clock, with that clock running, and ``test_mode`` = 0.
 A reset released between two rising edges takes effect in the block at the
 second rising edge after its release, and the block accepts transfers from the
-third edge on.
+third edge on. A reset asserted between two rising edges acts at the second
+rising edge after the pin falls: inputs sampled from that edge on are not
+accepted, a commit or trigger sampled there sets no flag, and the outputs show
+the reset from the third edge on (``dec_valid`` and ``ft_out_valid`` on
+``clk``, ``cfg_ack`` and ``cfg_rdata`` on ``cfg_clk``).
 
 Core reset (``rst_n``)
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -115,8 +115,8 @@ for byte, apart from release 1.0's global route database
 | throughput | 8 symbols per cycle | 8 | 8 | bench `workload`, sign-off |
 | latency | constant, at most 12 cycles | 8 on every word | 8 on every word | bench `workload`, sign-off |
 | SLVT share | at most 35% of cells | 49 of 57,196 cells (0.09%) | 51 of 57,243 cells (0.09%) | own checks |
-| static IR drop | at most 3% per rail at SS | 1.76% (11.1 mV) on the worse rail | 1.60% (10.1 mV) | sign-off |
-| power | at most 43.0 mW at SS on the workload (release 1.1) | 54.2 mW (4.8 mW clock, 29.0 mW memories) | 39.3 mW (4.7 mW clock, 14.2 mW memories) | sign-off |
+| static IR drop | at most 3% per rail at SS | 1.76% (11.1 mV) on the worse rail, estimate | 1.60% (10.1 mV), estimate | sign-off, an estimate on the power below |
+| power | at most 43.0 mW at SS on the workload (release 1.1) | 54.2 mW (4.8 mW clock, 29.0 mW memories), estimate | 39.3 mW (4.7 mW clock, 14.2 mW memories), estimate | sign-off, an estimate on the kit's abstract memory views |
 | slice registers | within 1 um of their sites | 3,437 of 3,437 at every stage (largest 0.000 um) | 3,437 of 3,437 (largest 0.000 um) | own checks |
 | feedthrough | exactly two register stages | 257 of 257 bits by structure, 412 cycles in simulation | the same | own checks |
 | scan | 16 chains, every element shifts | 16 chains of 257 to 258, 4,113 flops and 1 lockup latch in order | the same | own checks |
@@ -140,7 +140,9 @@ database ended `SIGNOFF PASS` (31 passed, the record's 18 figures among them, no
 eco_handoff_check` 21 of 21. The commits after f916ab5 add `make
 eco_hold_trace`, the records of run 017 and wording changes in the
 documents, none of which changes what `make signoff` builds. Power is 39.34 mW at SS
-against the goal of 43.0 mW. Against release 1.0.1 it changes:
+against the goal of 43.0 mW, an estimate on the kit's abstract memory views,
+whose clock power the gates remove almost entirely (integration notes,
+"Release 1.1"). Against release 1.0.1 it changes:
 
 - the RTL, by `eco/memory_clock_gates.patch` applied to a copy: a gate
   (`eq_memory_clock_gate`, an `ICGx8DC`) in each memory wrapper, opened by
@@ -211,7 +213,7 @@ gave the same figures in every stage.
 **Release 1.1 signed off.** Run 017, one `make signoff` of both releases
 from an empty build folder, ended `SIGNOFF PASS` for release 1.0.1's block
 and for release 1.1's ECO (`signoff/nobeoka_eq_power.toml`, power 39.34
-mW), and the ECO's release run ended `SIGNOFF PASS` (31 passed, the record's 18 figures among them, nothing open). `signoff/pending` is
+mW, an estimate), and the ECO's release run ended `SIGNOFF PASS` (31 passed, the record's 18 figures among them, nothing open). `signoff/pending` is
 empty.
 
 Closed:
